@@ -9,6 +9,8 @@
     "rtl/avg_nco_table.sv",
     "rtl/avg_nco.sv",
     "rtl/avg_mixer.sv",
+    "rtl/avg_lane_multiplier.sv",
+    "rtl/avg_lane_compressor.sv",
     "rtl/avg_fir.sv",
     "rtl/avg_lane_capture.sv",
     "rtl/avg_lane_fifo.sv",
@@ -28,29 +30,75 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.8889, "target_ns": 0.8889},
-    {"port": "rx_fclk", "period_ns": 0.8889, "target_ns": 0.8889},
-    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "rx_fclk",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "avg_tb",
-    "files": ["tb/avg_tb.sv"],
+    "files": [
+      "tb/avg_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/avg_model.py",
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/avg_top/setup.tcl", "sdc": ["constraints/avg_top_func.sdc", "constraints/avg_top_shift.sdc"]},
-  "goal": {"figure": "bench_points_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": [
-    "FPGA Implementation of a Multi-Channel Continuous-Throughput FFT Processor, Section III-E",
-    "Design and Implementation of Mobile WiMAX (IEEE 802.16e) Physical Layer Using FPGA, Butterfly II"
-  ]}
+  "flow": {
+    "config": "flow/avg_top/setup.tcl",
+    "sdc": [
+      "constraints/avg_top_func.sdc",
+      "constraints/avg_top_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_points_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "FPGA Implementation of a Multi-Channel Continuous-Throughput FFT Processor, Section III-E",
+      "Design and Implementation of Mobile WiMAX (IEEE 802.16e) Physical Layer Using FPGA, Butterfly II"
+    ]
+  }
 }

@@ -273,9 +273,12 @@ Accumulation
 
 Alignment recovery
   Words that arrive before a lane's frame-flagged word are dropped. If all
-  eight frame-flagged words have not arrived within 8 cycles of the first, the
-  top empties all eight queues, counts a retry in ``ALIGN_RETRIES`` and waits
-  for the next frame. Once aligned, every cycle must bring a valid word from
+  eight frame-flagged words have not arrived within 7 cycles of the first (the
+  queues are 8 deep), or a lane that has delivered its frame-flagged word
+  delivers an invalid word before the release, the top empties all eight
+  queues, counts a retry in ``ALIGN_RETRIES`` and waits for the next frame. A
+  lane that is 8 or more cycles late opens a second attempt with its own
+  frame-flagged word, so such a frame counts two retries. Once aligned, every cycle must bring a valid word from
   every lane and equal frame flags from all eight. Otherwise the top sets
   ``STATUS.ALIGN_LOST``, leaves the aligned state and hunts again.
 
@@ -368,11 +371,13 @@ Requests that meet
    * - AHB access to a core register while the core domain is in reset
      - ERROR response. Writes are dropped.
    * - AHB transfer in flight when ``core_rst_n`` asserts
-     - ERROR response. All core registers then hold their reset values.
+     - ERROR response if the core domain had not acknowledged it yet, and
+       OKAY if it had. All core registers then hold their reset values.
    * - ``hresetn`` asserted during a transfer
-     - The transfer is not answered. A write whose request had already been
-       passed to the core domain lands whole, with its own address and data,
-       or not at all. A transfer started after ``hresetn`` is released is
+     - The transfer is not answered. A write whose data phase had begun one
+       ``hclk`` cycle or more before ``hresetn`` was sampled low lands whole,
+       with its own address and data. One cut in its first data-phase cycle
+       is dropped. No other value is ever written. A transfer started after ``hresetn`` is released is
        held in wait states until the crossing is idle and is then served.
    * - Lane FIFO start
      - The read side waits until the write side's ready flag has crossed and
@@ -398,8 +403,11 @@ Resets
        disarmed.
      - The core domain leaves reset 20 cycles after the first edge that
        samples ``core_rst_n`` high (two synchronizer stages and a tail of 18
-       cycles). Until then AHB accesses to core registers get ERROR,
-       ``dma_valid`` is 0 and triggers are ignored and not counted.
+       cycles). Until then ``dma_valid`` is 0 and triggers are ignored and
+       not counted. An AHB transfer whose request reaches the core domain
+       before it has left reset gets ERROR. Counted from the first edge that
+       samples ``core_rst_n`` high, a transfer that starts within 9 cycles
+       gets ERROR and one that starts 20 cycles or more after is served.
    * - ``hresetn``
      - The AHB side only. Core registers keep their values.
      - The first transfer after release is served.
@@ -417,7 +425,8 @@ Only 32-bit transfers (``hsize`` = 2) to word-aligned addresses are served.
 Any other size gets an ERROR response. ``hburst``, ``hprot`` and
 ``hmastlock`` are ignored. IDLE and BUSY transfers get an OKAY response with
 no wait state. Every NONSEQ or SEQ transfer to a register waits for the core
-domain, usually 8 to 14 ``hclk`` cycles. An ERROR response takes the usual two
+domain, 5 to 7 ``hclk`` cycles, or up to 10 when a handshake left over
+from before ``hresetn`` must end first. An ERROR response takes the usual two
 cycles.
 
 Registers
@@ -473,12 +482,13 @@ Registers
      - ``SLOT_LENGTH[s]``
      - RW
      - 16
-     - bits 10:0, 4 to 1024 points
+     - 4 to 1024 points. A write of any other 32-bit value gets ERROR
    * - 0x044 + 16s
      - ``SLOT_SHOTS[s]``
      - RW
      - 1
-     - bits 15:0, 1 to 65535 shots per record
+     - 1 to 65535 shots per record. A write of any other 32-bit value gets
+       ERROR
    * - 0x048 + 16s
      - ``SLOT_STATE[s]``
      - RO
