@@ -36,7 +36,42 @@
       "target_ns": 0.8889
     },
     {
-      "port": "rx_fclk",
+      "port": "rx_fclk[0]",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "rx_fclk[1]",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "rx_fclk[2]",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "rx_fclk[3]",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "rx_fclk[4]",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "rx_fclk[5]",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "rx_fclk[6]",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "rx_fclk[7]",
       "period_ns": 0.8889,
       "target_ns": 0.8889
     },

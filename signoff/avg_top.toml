@@ -1,0 +1,82 @@
+# avg_top sign-off
+include = "signoff/avg_top.limits.toml"
+
+[files]
+synth = "build/avg_top/1_synth.v"
+odb = "build/avg_top/6_final.odb"
+gds = "build/avg_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/avg_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/avg_top_shift.sdc"]
+
+# Hardened lane, placed eight times
+[[macro]]
+name = "avg_lane"
+lef = "build/avg_lane/views/avg_lane.lef"
+gds = "build/avg_lane/6_final.gds"
+lib = { SS = "build/avg_lane/views/avg_lane_SS.lib", TT = "build/avg_lane/views/avg_lane_TT.lib", FF = "build/avg_lane/views/avg_lane_FF.lib" }
+
+# Accumulator SRAM, with the kit's views
+[[macro]]
+name = "fakeram_256x64"
+
+# Core reset
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "core_rst_n asserts asynchronously and is released through two core_clk stages"
+
+# AHB-Lite register crossing, hclk to core_clk and back
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.request_reg"]
+reason = "four-phase request, raised and lowered only after the acknowledge has returned"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.acknowledge_reg", "u_regs.alive_reg"]
+reason = "four-phase acknowledge, and the flag that the core domain is out of reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.request_address*", "u_ahb.request_write*", "u_ahb.request_wdata*"]
+reason = "address, write and data, held from before the request rises until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.response_rdata*", "u_regs.response_error*"]
+reason = "read data and error, held from before the acknowledge rises until the request falls"
+
+# Lane resets into the lanes' rx domains
+[[crossing]]
+scheme = "other"
+from = ["lane_rst_n*"]
+reason = "each lane's rst_n clears that lane's own rx reset synchronizer, which the lane's sign-off checks as a reset crossing"
+
+# Scan chains
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops and stitches the chains through the lanes after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a chain passes from one clock tree to another"
+
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot", "hmastlock"]
+reason = "AHB-Lite signals that the subordinate ignores, as the specification states"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "IDLE and BUSY get the same response, and so do NONSEQ and SEQ, so only htrans[1] is read"
