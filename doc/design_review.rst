@@ -8,7 +8,10 @@ design's own hazards. Only faults that could be shown with a failing case
 were kept. R1 to R10 come from the plan as first written, and their fixes are
 in *Taaffeite-AVG plan*. R11 to R15 come from a second review of the revised
 plan, which worked through start-up, reset and stopped-clock cases, and
-their fixes are specified in *Taaffeite-AVG interface*.
+their fixes are specified in *Taaffeite-AVG interface*. R16 to R21 are
+counterexamples that the Murphi model of the accumulate loop gave while it
+was written, and their fixes are in *Taaffeite-AVG plan*, section Accumulate
+loop.
 
 A finding breaks function when a case gives a wrong result or hangs, misses a
 target when one of the specification's targets fails, and costs margin when
@@ -184,3 +187,53 @@ plusargs.
        own reset in a drain state, and an alive flag makes the AHB side
        answer ERROR while the core domain is in reset.
      - ``+test=ahb_reset``
+   * - R16
+     - Slot 0, N = 4, one shot, then slot 1, N = 4, two shots back to back,
+       with no forward. The second shot's point reads before the first
+       shot's waiting write lands, so it adds to the word's old contents
+       instead of the first shot's point.
+     - Breaks function
+     - The bank compares in M against the write at the port and forwards it
+       in A. The model shows that this write is the only one that can match.
+     - ``+test=lengths`` (N = 4 back to back)
+   * - R17
+     - The same three N = 4 shots, with a readout rule that omits read
+       cycles at u-5. Slot 0's readout read meets a write of slot 1 that
+       waited a cycle, and the bank refuses the read, so the record's readout
+       never ends.
+     - Breaks function
+     - The readout may read bank b in cycle u only if none of that bank's
+       points has its read cycle at u, u-4 or u-5.
+     - ``+test=lengths`` (readout beside N = 4 back to back)
+   * - R18
+     - A readout rule that omits read cycles at u-4. A readout read meets a
+       write that is due in the same cycle, and the bank refuses the read as
+       in R17.
+     - Breaks function
+     - As R17.
+     - ``+test=lengths`` (shot boundaries on every N mod 8)
+   * - R19
+     - Slot 0, N = 4, two shots, and slot 1, N = 10, one shot back to back,
+       with slot 0's second shot 2 cycles later, and a readout that starts 5
+       cycles after the last read cycle. The readout reads slot 1 while its
+       last write is still in the queue.
+     - Breaks function
+     - A readout starts no earlier than 6 cycles after its record's last
+       read cycle. The RTL waits 11.
+     - ``+test=backpressure`` (records completing one after another in two
+       slots)
+   * - R20
+     - A record's first shot reads and adds instead of writing. The slot's
+       previous record leaks into the new one.
+     - Breaks function
+     - The first shot makes no read, and A adds its point to zero.
+     - ``+test=backpressure`` (back-to-back records into one slot)
+   * - R21
+     - Two records become full one after the other. The reading state is set
+       on the slot that has just become full instead of the one whose readout
+       starts, so ``SLOT_STATE`` shows the wrong slot being read.
+     - Breaks function
+     - The reading state is set on the slot at the head of the readout order
+       when its readout starts.
+     - ``+test=backpressure`` (records completing one after another in two
+       slots)

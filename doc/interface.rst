@@ -246,7 +246,7 @@ Mixer
   ``I = (x cos + 256) >> 9`` and ``Q = (-(x sin) + 256) >> 9``, 18 bits each.
 
 Filter
-  Each lane has ``LANE_TAPS`` (4) signed 16-bit coefficients c_j, used by both
+  Each lane has ``LANE_TAPS`` (5) signed 16-bit coefficients c_j, used by both
   branches: ``y[n] = sum over j of c_j u[n-j]`` for j = 0 to LANE_TAPS-1, where
   u is the lane's I or Q sequence and samples before the first are 0. The lane
   output is ``(y + 4096) >> 13``, 24 bits. It carries the frame flag of sample
@@ -288,7 +288,10 @@ Shots and slots
 A trigger is sampled at ``pp_trigger`` together with ``pp_step`` and
 ``pp_slot``. Trigger t's shot covers the N consecutive points of the stream
 that start a fixed number of cycles after the trigger, where N is the slot's
-length. The delay is the same for every trigger. A trigger that arrives N
+length. Inside the design the first point is the one that enters the
+accumulate units four cycles after the edge that samples the trigger. Seen
+from the converter pins, the delay also holds each lane's latency, so it is
+fixed after reset but not known in advance. A trigger that arrives N
 cycles after the previous accepted one starts its shot on the point after the
 previous shot's last point.
 
@@ -540,7 +543,7 @@ Lane registers
      - 0
      - bit 0 ``UNDERFLOW`` (sticky), bit 1 ``OVERFLOW`` (sticky), bit 2
        ``RUNNING``
-   * - 4 to 4+LANE_TAPS-1
+   * - 4 to 8 (4 to 3+LANE_TAPS)
      - ``COEF[j]``
      - RW
      - 0

@@ -6,10 +6,10 @@ digitizer. It takes the eight sub-converter streams of a 9 GS/s
 time-interleaved converter, mixes each to baseband, decimates them by 8 in a
 polyphase filter and accumulates phase-cycled shots into four result slots
 held in sixteen SRAMs. It is built in ASAP7 with a 1.125 GHz core clock
-(888.9 ps) as two levels. The lane partition ``avg_lane`` (about 24,000 cells)
+(888.9 ps) as two levels. The lane partition ``avg_lane`` (about 23,600 cells)
 is hardened once and placed eight times. The top level ``avg_top`` holds the
-lanes, the sixteen ``fakeram_256x64`` macros and about 14,000 cells of its own,
-about 206,000 cells in all.
+lanes, the sixteen ``fakeram_256x64`` macros and about 33,000 cells of its own,
+about 222,000 cells in all before scan.
 
 The ports, the registers and the outcome of requests that meet are given in
 *Taaffeite-AVG interface* and are not repeated here.
@@ -77,8 +77,9 @@ entries with sine and cosine swapped and signs inverted, following "FPGA
 Implementation of a Multi-Channel Continuous-Throughput FFT Processor",
 Section III-E. The mixer forms I = x cos and Q = -x sin.
 
-Each branch is a direct-form FIR with ``LANE_TAPS`` 16-bit coefficients
-(planned 4, and 3 to 5 are accepted after trial synthesis). Lane k holds
+Each branch is a direct-form FIR with ``LANE_TAPS`` 16-bit coefficients.
+``LANE_TAPS`` is 5, the value of 3 to 5 whose lane comes nearest the planned
+24,000 cells (`Cell counts`_). Lane k holds
 polyphase component k of the decimating filter, so its coefficients are its
 own. One I and one Q word leave every lane in every core cycle whatever
 ``LANE_TAPS`` is.
@@ -122,10 +123,11 @@ The lane outputs pass through these units, one point per core cycle.
 
 The alignment starts from a frame. Words that arrive before a lane's
 frame-flagged word are dropped. If the eight frame-flagged words are not all
-in within 8 cycles of the first, the top empties all eight queues, counts a
+in within 7 cycles of the first, the top empties all eight queues, counts a
 retry in ``ALIGN_RETRIES`` and waits for the next frame. This happens, for
 example, when a frame arrives while some lanes are still starting. The window
-equals the queue depth, so no queue overflows while the top waits. Once
+is one less than the queue depth of 8, so no queue overflows while the top
+waits. Once
 aligned, every cycle must bring a valid word and the same frame flag from all
 eight lanes. If not, the top sets ``STATUS.ALIGN_LOST``, leaves the aligned
 state and hunts again. ``STATUS.STREAM_READY`` is 1 only while the stream is
@@ -160,34 +162,36 @@ Accumulate loop
 ---------------
 
 Each ``avg_bank`` runs its own read-modify-write loop next to its SRAM pair.
-An issue cycle is the cycle in which address, enable and data stand at the
-macro's pins.
+A point's read cycle and write cycle are the cycles in which its address and
+enable, and for a write its data, stand at the macro's pins.
 
 .. list-table::
    :header-rows: 1
    :widths: 10 22 68
 
    * - Stage
-     - Cycle after read issue
+     - Cycle
      - Work
    * - R
      - 0
-     - Read issue from the request register at the macro pins
+     - Read cycle, from the request register at the macro pins
    * - M
      - 1
-     - SRAM data into the read register at the pair. The forward address
-       compare runs here and is registered as a one-hot select
+     - SRAM data into the read register at the pair. The point's address is
+       compared with the write at the port in this cycle, and the result is
+       registered as a one-hot select
    * - A
      - 2
-     - Forward select and 32-bit saturating add of I and Q into the result
-       register in the band
+     - Forward mux over the read data, the write of the previous cycle and
+       zero, then 32-bit saturating add of I and Q into the result register
+       in the band
    * - T
      - 3
      - Result moves to the write register at the macro pins, which keeps the
        adder off the macro's setup path
    * - W
      - 4, or 5 after a wait
-     - Write issue
+     - Write cycle
 
 Reads of the accumulate stream always win the SRAM port. Within a shot, bank
 b is read in cycles b, b+8, b+16 and so on from the shot's start and written
@@ -197,32 +201,55 @@ with N mod 8 = 1 followed by the next shot's point 0), or in the cycle in
 which one of its writes is due. Such a write waits one cycle in a one-entry
 write queue. A search over all sequences of three and four shots of 4 to 17
 points found no longer wait, so the loop takes at most 5 cycles from read
-issue to write, within the 6 cycles that the specification allows.
+cycle to write cycle, within the 6 cycles that the specification allows.
 
-A read must see every write to its address that was issued after the read
-itself. With N of at least 4 and a loop of at most 5 cycles, only the same
+A record's first shot makes no read. Its points keep their read cycles in
+the schedule, but the port is left free in those cycles, and A adds the point
+to zero. The word is therefore written whatever the macro held, and the
+slot's previous record cannot leak into the new one.
+
+A read must see every write to its address that is made after its own read
+cycle. With N of at least 4 and a loop of at most 5 cycles, only the same
 point of the adjacent shot can fall in that window, and only for N = 4. In
 that case the bank is read in the cycle in which the earlier point's write is
-due, so the write waits and is issued one cycle after the later point's read.
-The forward sources are the write register, the write queue and the write
-issued in the previous cycle, and the youngest match wins. No other stall or
-bypass exists.
+due, so the write waits and is made in the cycle after the later point's
+read, which is the later point's M cycle. This is the only write that is ever
+forwarded. The model of the loop (`Model checking of the accumulate loop`_)
+proves that the write queue and the write register never hold a matching
+address when a read's data returns, so the bank compares in M against the
+write at the port alone, and A forwards the write made in the previous cycle.
+This replaces the three forward sources that the plan first named (the write
+register, the write queue and the write of the previous cycle, youngest
+first). No other stall or bypass exists.
 
-The readout reads at the lowest priority, in cycles that no accumulate read or
-write uses. A full slot's readout starts once the last write of its last shot
-has been issued. It reads the record's N words in point order, at most one per
-cycle, and one record at a time in the order in which the records became full.
-Reads are issued only against free entries of the skid buffer, so
-``dma_ready`` can stop the stream at any point while accumulation into other
-slots goes on.
+The readout reads at the lowest priority. It may read bank b in cycle u only
+if no point of that bank has its read cycle at u (an accumulate read), at u-4
+(a write due at u) or at u-5 (a write that waited until u). First-shot points
+count, because their writes still use the port. The rule is computed once in
+``avg_readout`` from the scheduler's point output and a five-cycle history of
+its banks, so a bank never has to refuse a readout read.
+
+A full slot's readout may start no earlier than 6 cycles after its record's
+last read cycle, because the last write can come 5 cycles after it. The RTL
+waits 11 cycles. Records are read one at a time in the order in which they
+became full, and the slot that enters the reading state is the one at the
+head of that order, not the one that has just become full. A readout reads
+the record's N words in point order, at most one per cycle. A read reaches
+its bank 3 cycles after the request and its word can leave on ``dma_*`` 5
+cycles later, so 9 credits (the 8-entry skid FIFO and the output register)
+sustain one word per cycle. Requests are made only against free credits,
+so ``dma_ready`` can stop the stream at any point while accumulation into
+other slots goes on.
 
 Shots and slot states
 ---------------------
 
 ``avg_sched`` samples ``pp_trigger`` with ``pp_step`` and ``pp_slot``. An
-accepted trigger's shot starts a fixed number of cycles later and covers the
-slot's N consecutive points. A trigger exactly N cycles after the previous
-accepted one starts on the next point, with no gap. A trigger is rejected and
+accepted trigger's shot covers the slot's N consecutive points and starts 4
+cycles after the trigger. If ``pp_trigger`` is sampled at edge e, point 0 of
+the shot is the point that ``avg_accum`` samples at edge e+4. A trigger
+exactly N cycles after the previous accepted one starts on the next point,
+with no gap. A trigger is rejected and
 counted while ``STATUS.STREAM_READY`` is 0, when its shot would overlap the
 running one, and when its slot is full or being read. Triggers are rejected
 until the stream is aligned because a shot taken before then would accumulate
@@ -402,6 +429,54 @@ supply pins on M7.
 Sizes and margins
 -----------------
 
+Cell counts
+~~~~~~~~~~~
+
+The counts below come from yosys with the RVT Liberty, before scan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 18 18 20
+
+   * - Part
+     - Estimate
+     - Cells
+     - Flops
+   * - ``avg_lane``, ``LANE_TAPS`` = 3
+     -
+     - 16,300
+     -
+   * - ``avg_lane``, ``LANE_TAPS`` = 4
+     - 24,000
+     - 20,100
+     -
+   * - ``avg_lane``, ``LANE_TAPS`` = 5
+     -
+     - 23,600
+     -
+   * - Alignment and sum
+     -
+     - 17,000
+     - 4,745 in the alignment
+   * - Accumulate units (``avg_accum``)
+     -
+     - 14,400
+     - 4,513
+   * - Top's own logic
+     - 14,000
+     - 33,000
+     -
+
+The top's own logic comes out at more than twice its estimate of 14,000
+cells. This is a deviation from the estimate, and nothing is cut or padded to
+close it. The estimate undercounted the storage of the alignment and the bank
+units. The alignment holds 4,745 flops, of which 3,136 are the eight 8-deep
+queues (8 x 8 words x 49 bits) and 1,536 the delay stages. The accumulate
+units hold 4,513 flops, about 564 for each bank unit against the 478 assumed
+in `Die`_. With their logic these two parts alone are about 31,400 cells. The
+top's sign-off configuration plans 28,000 cells, and 33,000 is inside its
+size limit of 1.5 times that (42,000 cells).
+
 Lane outline
 ~~~~~~~~~~~~
 
@@ -418,7 +493,7 @@ lane's cells and taps.
      - Basis
    * - Cells before scan
      - 3,000
-     - 24,000 x 0.125 um2 from the first synthesis
+     - 24,000 x 0.125 um2, with 23,600 cells measured at ``LANE_TAPS`` = 5
    * - Scan swap
      - 117
      - About 1,600 flops x 0.073 um2 (SDFHx1 at 1.350 um against DFFHQNx1
@@ -474,14 +549,15 @@ follows.
      - 195
      -
 
-The band's height is an estimate. A bank unit is about 310 um2 of cells. Its
-channel is 8 x 42 um = 336 um2 after the 2 um halo on either side, and holds
-about 134 um2 at 40%, so about 176 um2 per bank, or 1,410 um2 in all, moves
-into 7 x 400 = 2,800 um2 of band at 50%. The rest of the top's logic is
-estimated at about 4,800 flops, most of them in the alignment queues (8 lanes
-x 8 words x 49 bits), which with their logic is about 2,600 um2 in 12 x 400
-= 4,800 um2 at 54%. Both figures are checked at the first placed run of the
-top.
+The band's height is an estimate. A bank unit of about 478 flops is about
+310 um2 of cells. Its channel is 8 x 42 um = 336 um2 after the 2 um halo on
+either side, and holds about 134 um2 at 40%, so about 176 um2 per bank, or
+1,410 um2 in all, moves into 7 x 400 = 2,800 um2 of band at 50%. The rest
+of the top's logic was estimated at about 4,800 flops, most of them in the
+alignment queues (8 lanes x 8 words x 49 bits), which with their logic is
+about 2,600 um2 in 12 x 400 = 4,800 um2 at 54%. Synthesis gives more flops on
+both counts (`Cell counts`_), so both areas are likely low. They are checked at the first placed
+run of the top.
 
 Clock insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -595,12 +671,50 @@ Each SRAM is taken to draw 2.5 mW, 40 mW for the sixteen, which is about
 Model checking of the accumulate loop
 -------------------------------------
 
-A Murphi model runs the accumulate loop cycle by cycle, with the stages,
-write queue and forward sources above, the slot states, trigger acceptance and
-the readout's reads, at shot lengths of 4 to 12 with two slots and narrow
-data. It checks that every word equals the sum of its shots in order, that no
-write is lost, that the readout sees only finished records, that the queue
-never overflows and that nothing stalls. Its results are not recorded yet.
+The Murphi model ``model/accum_loop.m`` runs the accumulate loop cycle by
+cycle, with the stages, the write queue and the single forward source above,
+the slot states, trigger acceptance and the readout's reads. You run it with
+``make model``, which checks it in rumur. It covers shot lengths of 4 to 12,
+two slots and records of one or two shots, in eight banks with bank = index
+mod 8. Data is tracked at one address at a time, and each shot adds 1 to it,
+so the tracked word counts its shots modulo 4. Any other address carries an
+undefined value, so a read or forward from the wrong address is reported.
+
+The model checks the properties below. The bound on the readout's wait is a
+safety property that stands in for the liveness property that no readout
+starves, because the liveness proof did not finish.
+
+* Every word equals the sum of its shots, added in trigger order.
+* No write waits more than one cycle, and the one-entry queue never
+  overflows.
+* Only the write made in the previous cycle is ever forwarded.
+* The readout reads only finished records, and the slot in the reading state
+  is the one being read.
+* No readout read is refused by its bank or waits more than 4 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Result
+   * - States
+     - 4,680,312
+   * - Errors
+     - None
+   * - Run time, with compilation, two threads
+     - About 3 min 46 s
+
+The model leaves out records of three or more shots, because a shot only
+ever meets its predecessor in the loop. A version with three-shot records had
+passed 6.07 million states when it was stopped at the five-minute limit.
+Rotation and saturation act on the data alone and are left out. So are the
+stream's valid and ready signals, the broadcast delay stages, which only
+delay the points, and the DMA skid buffer, in place of which the readout may
+skip any free cycle.
+
+The counterexamples that the model gave while it was written, each with the
+bench run that covers it, are listed in *Taaffeite-AVG design review*.
 
 RTL freeze
 ----------

@@ -3,7 +3,7 @@
 package avg_pkg;
 
   // sizing
-  localparam int LANE_TAPS = 4;
+  localparam int LANE_TAPS = 5;
   localparam int LANES = 8;
   localparam int BANKS = 8;
   localparam int SLOTS = 4;

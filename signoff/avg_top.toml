@@ -19,7 +19,7 @@ sdc = ["constraints/avg_top_shift.sdc"]
 name = "avg_lane"
 lef = "build/avg_lane/views/avg_lane.lef"
 gds = "build/avg_lane/6_final.gds"
-lib = { SS = "build/avg_lane/views/avg_lane_SS.lib", TT = "build/avg_lane/views/avg_lane_TT.lib", FF = "build/avg_lane/views/avg_lane_FF.lib" }
+lib = { slow = "build/avg_lane/views/avg_lane_slow.lib", typical = "build/avg_lane/views/avg_lane_typical.lib", fast = "build/avg_lane/views/avg_lane_fast.lib" }
 
 # Accumulator SRAM, with the kit's views
 [[macro]]
