@@ -109,13 +109,25 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=lengths",
+      "+test=phases",
+      "+test=backpressure",
+      "+test=rx_late_stop",
+      "+test=rx_stop_reset",
+      "+test=core_reset",
+      "+test=ahb_reset",
+      "+test=slot_regs",
+      "+test=align_retry",
+      "+test=nco_sync",
+      "+test=registers"
     ]
   },
   "spec": "doc/plan.rst",
   "model": "model/avg_model.py",
   "macros": [
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "avg_lane"
   ],
   "platform": "asap7",
   "flow": {

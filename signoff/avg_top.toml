@@ -80,3 +80,8 @@ reason = "AHB-Lite signals that the subordinate ignores, as the specification st
 what = "unread_input"
 names = ["htrans[0]"]
 reason = "IDLE and BUSY get the same response, and so do NONSEQ and SEQ, so only htrans[1] is read"
+
+# Power from the sustained workload's shot stream
+[power]
+from_ns = "shot_stream_start_ns"
+to_ns = "shot_stream_end_ns"
