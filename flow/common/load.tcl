@@ -1,0 +1,70 @@
+# Session set-up shared by the openroad stages
+
+set level $::env(FLOW_LEVEL)
+set out $::env(FLOW_OUT)
+source flow/common/kit.tcl
+source flow/$level/setup.tcl
+if {[info exists ::env(FLOW_SDC)] && $::env(FLOW_SDC) ne ""} {
+  set sdc_files $::env(FLOW_SDC)
+}
+set_thread_count $threads
+
+# Liberty at SS, TT and FF, with each macro's views as listed. A view is
+# written with its own corner alone loaded.
+set corners {ss tt ff}
+if {[info exists ::env(FLOW_CORNERS)]} {
+  set corners $::env(FLOW_CORNERS)
+}
+set macro_libs [dict create ss $macro_libs_slow tt $macro_libs_typical ff $macro_libs_fast]
+# The kit's Liberty has timing groups on output pins (STA-1212), and its
+# XOR and half-adder arcs differ between the FF and the SS files (STA-1111)
+suppress_message STA 1212
+suppress_message STA 1111
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib [concat [kit_libs [string toupper $corner]] [dict get $macro_libs $corner]] {
+    read_liberty -corner $corner $lib
+  }
+}
+
+# Physical views, or the previous stage's database
+if {[info exists input_db]} {
+  read_db $input_db
+} else {
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+  read_verilog $input_netlist
+  link_design $top_module
+}
+
+# Functional constraints
+read_sdc [lindex $sdc_files 0]
+
+# Derate every cell and net by 5%, and by 10% the macros that have a
+# typical view only (the same file listed at SS and at FF)
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+foreach lib $macro_libs_slow {
+  if {[lsearch -exact $macro_libs_typical $lib] < 0} {
+    continue
+  }
+  set handle [open $lib]
+  regexp {library\s*\(\s*"?([A-Za-z0-9_]+)} [read $handle 4096] -> library
+  close $handle
+  set_timing_derate -early -cell_delay 0.90 [get_lib_cells $library/*]
+  set_timing_derate -late -cell_delay 1.10 [get_lib_cells $library/*]
+}
+
+# Wire parasitics from the platform, with clock wires on M5, whose
+# resistance is well below the platform's clock estimate
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+
+set_dont_use $dont_use_cells
+if {[info exists input_db]} {
+  set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
+}

@@ -1,0 +1,39 @@
+# Placement stage
+
+set input_db $::env(FLOW_OUT)/2_floorplan.odb
+source flow/common/load.tcl
+
+# Level-specific placement constraints
+if {[file exists flow/$level/place.tcl]} {
+  source flow/$level/place.tcl
+}
+
+# Place, then stitch the chains by location
+global_placement -density $place_density -timing_driven -routability_driven -skip_io
+source scripts/scan_stitch.tcl
+
+# Buffer the ports so that each pin has one driver or load next to it
+buffer_ports
+
+# Repair slew, capacitance and fanout, then setup at SS
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# Repair setup twice, since legalizing after the first round moves long
+# wires enough to cost tens of picoseconds
+foreach round {1 2} {
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 0 -repair_tns 100
+  detailed_placement
+}
+optimize_mirroring
+check_placement -verbose
+
+# Reports, database and picture
+estimate_parasitics -placement
+source flow/common/report.tcl
+stage_report 3_place
+write_db $out/3_place.odb
+write_def $out/3_place.def
+exec $::env(PYTHON_EXE) scripts/layout_image.py $out/3_place.def $out/3_place.png $tech_lef {*}$cell_lefs {*}$macro_lefs
