@@ -12,9 +12,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# Hold both scan controls high while shifting, so that the root clock muxes pass scan_clk to every flop
+# Hold scan_mode high, so that the clock muxes pass scan_clk to every flop. scan_en stays free:
+# OpenSTA passes no edge through an ICG whose test pin is held at 1, which would leave the gated
+# registers untimed, and with it free both shift and capture paths are timed at the shift period.
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # Hold the converter clocks. Each lane's own clock mux then takes scan_clk from its core_clk pin, which
 # the lane views cannot show, so their rx_fclk arcs must stay idle.
@@ -39,7 +40,7 @@ source /opt/signoff/sdc.tcl
 set scan_outside [at_mean_arrival scan_clk]
 
 # Time the chains and every functional port against the shift clock
-set shift_inputs [get_ports {scan_in* pp_* dma_ready hresetn hsel haddr* htrans* hwrite hsize* hburst* hprot* hmastlock hready hwdata* rx_data* rx_frame*}]
+set shift_inputs [get_ports {scan_en scan_in* pp_* dma_ready hresetn hsel haddr* htrans* hwrite hsize* hburst* hprot* hmastlock hready hwdata* rx_data* rx_frame*}]
 set_input_delay {*}$scan_outside -max 2500 $shift_inputs
 set_input_delay {*}$scan_outside -min 0 $shift_inputs
 set_output_delay {*}$scan_outside -max 2500 [all_outputs]

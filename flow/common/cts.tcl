@@ -24,6 +24,9 @@ repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
 
+# Tie the supply pins of repair buffers and tree cells
+global_connect
+
 # Reports and database
 estimate_parasitics -placement
 source flow/common/report.tcl

@@ -12,7 +12,27 @@ if {[file exists flow/$level/place.tcl]} {
 global_placement -density $place_density -timing_driven -routability_driven -skip_io
 source scripts/scan_stitch.tcl
 
-# Buffer the ports so that each pin has one driver or load next to it
+# Buffer the ports so that each pin has one driver or load next to it. A
+# port wired straight to a hardened block's pin is left alone, so that its
+# short route from the die edge stays the same for every instance.
+set direct_nets {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+    continue
+  }
+  set direct 1
+  foreach iterm [$net getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      set direct 0
+    }
+  }
+  if {$direct} {
+    $net setDoNotTouch 1
+    lappend direct_nets $net
+  }
+}
+puts "place: [llength $direct_nets] ports wired straight to block pins left unbuffered"
 buffer_ports
 
 # Repair slew, capacitance and fanout, then setup at SS
@@ -29,6 +49,9 @@ foreach round {1 2} {
 }
 optimize_mirroring
 check_placement -verbose
+
+# Tie the supply pins of repair buffers and tree cells
+global_connect
 
 # Reports, database and picture
 estimate_parasitics -placement

@@ -1,0 +1,50 @@
+# Constraints of one mode on a placed design
+
+set level $::env(CHECK_LEVEL)
+set db_file $::env(CHECK_DB)
+set sdc $::env(CHECK_SDC)
+set failures 0
+
+set ::env(FLOW_LEVEL) $level
+if {![info exists ::env(FLOW_LIB_DIR)]} {
+  set ::env(FLOW_LIB_DIR) [file normalize build/lib]
+}
+source flow/common/kit.tcl
+source flow/$level/setup.tcl
+suppress_message STA 1212
+suppress_message STA 1111
+define_corners ss
+foreach lib [concat [kit_libs SS] $macro_libs_slow] {
+  read_liberty -corner ss $lib
+}
+read_db $db_file
+
+# Read the mode's constraints and keep every message
+sta::redirect_string_begin
+read_sdc $sdc
+set read_log [sta::redirect_string_end]
+puts $read_log
+set unmatched [regexp -all -line {^\[WARNING STA-\d+\].*} $read_log]
+if {$unmatched == 0} {
+  puts "sdc_check: pass $sdc reads without a warning"
+} else {
+  puts "sdc_check: FAIL $sdc gives $unmatched warnings (names that match nothing among them)"
+  incr failures
+}
+
+# List unconstrained endpoints
+sta::redirect_string_begin
+check_setup -unconstrained_endpoints
+set setup_log [sta::redirect_string_end]
+if {[string trim $setup_log] eq ""} {
+  puts "sdc_check: pass $sdc leaves no endpoint unconstrained"
+} else {
+  puts "sdc_check: FAIL $sdc leaves endpoints unconstrained"
+  puts [string range $setup_log 0 3000]
+  incr failures
+}
+
+puts "sdc_check: [expr {2 - $failures}] passed, $failures failed"
+if {$failures > 0} {
+  exit 1
+}
