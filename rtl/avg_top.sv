@@ -93,7 +93,6 @@ module avg_top
   always_ff @(posedge core_clock) begin
     core_reset <= !core_release;
     link_reset <= !core_sync_rst_n;
-    lane_rst_n <= {LANES{core_release}};
   end
 
   // lanes
@@ -108,6 +107,11 @@ module avg_top
   logic [LANES-1:0][31:0]          cfg_rdata;
 
   for (genvar k = 0; k < LANES; k++) begin : lane
+    // Give each lane its own reset flop, placed beside the lane
+    always_ff @(posedge core_clock) begin
+      lane_rst_n[k] <= core_release;
+    end
+
     avg_lane u_lane (
       .rx_fclk(rx_fclk[k]),
       .rx_data(rx_data[SAMPLE_BITS*k +: SAMPLE_BITS]),

@@ -19,3 +19,6 @@ set min_route_layer M2
 set max_route_layer M7
 set place_density 0.60
 set threads 4
+
+# Registers copied per bank or per lane on purpose, by cell name
+set synth_unmerged_registers {*u_bank.* *u_sched.* *lane_rst_n*}

@@ -10,6 +10,12 @@ fi
 output=$1
 log=$2
 shift 2
+
+# Take the output's lock, so that two runs of one stage in the same build
+# directory follow each other and the second finds the first's result
+mkdir -p "$(dirname "$output")"
+exec 9>"$output.lock"
+flock 9
 inputs=()
 while [ $# -gt 0 ] && [ "$1" != "--" ]; do
   inputs+=("$1")
