@@ -7,7 +7,7 @@ export TMPDIR ?= /tmp
 THREADS ?= 4
 SIGNOFF_OUT ?= build/signoff
 
-.PHONY: help test bench mutants early placed-check checks-fail signoff clean
+.PHONY: help test bench mutants early placed-check placed-check-fail clean
 
 help:
 	@echo "make test      CI: lock, design, bench and mutants, the lane through global placement, early sign-off, placed checks"
@@ -16,6 +16,7 @@ help:
 
 -include flow/flow.mk
 -include model/model.mk
+-include checks/checks.mk
 
 # Function checks
 bench:
@@ -44,11 +45,11 @@ placed-check: lane-place
 	done
 
 # The placed check must fail on a bad input
-checks-fail: lane-place
+placed-check-fail: lane-place
 	checks/placed_check_fails.sh build/avg_lane/3_place.odb
 
 # CI: each step in turn, then a count
-CI_STEPS ?= mutants early placed-check checks-fail
+CI_STEPS ?= mutants early placed-check placed-check-fail
 test:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
