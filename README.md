@@ -1,0 +1,76 @@
+# Taaffeite-AVG
+
+Taaffeite-AVG is the phase-cycled echo averager of a pulsed EPR spectrometer's
+digitizer ASIC. It takes the eight sub-converter streams of a 9 GS/s
+time-interleaved converter, mixes them to baseband with a one-octant NCO,
+decimates them by 8 in a polyphase filter and accumulates phase-cycled shots
+into four result slots held in sixteen 256 x 64 SRAMs, which stream out to a
+DMA engine. It is built in ASAP7 at a 1.125 GHz core clock as eight copies of
+a hardened lane partition (`avg_lane`) under a top level (`avg_top`).
+
+![Placed top level](runs/trial-netlist/avg_top_place.png)
+
+**Status: not signed off.** Both levels are synthesized and placed at the
+specification's clock. Clock trees, routing, GDS and sign-off are open. The
+figures below come from the runs named in the table and listed in
+[runs/runs.rst](runs/runs.rst).
+
+## Targets and results
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Sustained throughput | 1000 points per kilocycle | 1000 | bench workload |
+| Bench runs | 12 pass | 12 pass | bench |
+| Coverage, lines and branches | 90% | 99.8%, 99.3% | bench |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | bench |
+| Lane cells (LANE_TAPS = 5) | about 24,000 | 24,933 synthesized | trial-netlist |
+| Top's own cells | about 14,000 | PENDING | trial-netlist |
+| Lane setup WNS at SS, placed | within 5% of 888.9 ps | PENDING | trial-netlist |
+| Top setup WNS at SS, placed | within 5% of 888.9 ps | PENDING | trial-netlist |
+| Lane utilization | 58% routed | 52% placed | trial-netlist |
+| core_clk insertion, skew | 595 ps, 100 ps | not measured | |
+| Lane capture spread | 40 ps | not measured | |
+| SLVT share | 28% | PENDING | trial-netlist |
+| Static IR drop | 1% lane, 2% top | not measured | |
+| Sign-off at both levels | SIGNOFF PASS | not run | |
+
+## Using it
+
+The repository builds from its own checkout with the tools below.
+
+| Command | What it does |
+|---|---|
+| `make test` | the CI run: lock, design, bench, coverage and mutants; the lane through global placement; early sign-off of both levels; the placed-design checks |
+| `make model` | the Murphi model of the accumulate loop, outside CI (under five minutes) |
+| `make lane-place`, `make top-place` | a level through placement, a database per stage under build/LEVEL/ |
+| `make lane-cts`, `make lane-views` | the lane's clock tree and its abstract and timing views for the top |
+
+`make test` is the test command. It ends with a line that counts the steps
+that passed and failed.
+
+## Tools
+
+| Tool | Use |
+|---|---|
+| `signoff` | the project's sign-off: bench, coverage, mutants, equivalence, crossings, timing, layout, DRC and LVS |
+| OpenROAD, Yosys (with read_slang) | the flow in flow/ |
+| ORFS asap7 platform in `$FLOW_HOME` | the kit's LEF, Liberty, GDS and fakeram views, read in place |
+| Verilator, Icarus Verilog | benches and the project's own simulations |
+| KLayout | layout pictures and GDS |
+| rumur | `make model` (Debian package) |
+| jq, tclsh, python3 | the flow's helpers (Debian packages) |
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| rtl/ | SystemVerilog, one module per file |
+| tb/, tests/cases/ | the self-checking testbench and the cases that the model writes |
+| model/ | the bit-exact reference model, the octant table generator and the Murphi model |
+| constraints/ | SDC for each level and mode |
+| flow/ | the flow library (flow/common) and each level's setup, floorplan and placement scripts |
+| scripts/ | scan swap and stitch, layout pictures |
+| checks/ | the project's own checks of what sign-off does not measure |
+| signoff/ | sign-off configurations and the locked limits |
+| doc/ | the plan, the interface specification and the design review |
+| runs/ | the table of runs and a record of each run that decided something |
