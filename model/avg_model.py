@@ -169,6 +169,81 @@ class Stream:
         return sum(d << (2 * k) for k, d in enumerate(self.delays))
 
 
+EXTREME_COEFFICIENTS = [-32768, 32767, 21845, -21846, -32767, 1, -1, 32766]
+LANE_ROUND = 1 << 12
+LANE_SHIFT = 13
+
+
+def threshold_targets():
+    """Even points from 8 on, alternately one short of a rounding step and exactly on it."""
+    return {t: (4095, 3) if t % 4 == 0 else (4096, 4) for t in range(8, PERIOD, 2)}
+
+
+def threshold_samples(rng, offsets, coefficients, delays):
+    """Pick each lane's samples so that the target points sit on the rounding thresholds.
+
+    At a target point every lane's filter sum y is 4095 or 4096 mod 8192, so an
+    error of one in the sum changes the lane word, and the eight lane words sum
+    to 3 or 4 mod 8, so a changed lane word changes the point. At 135 and 315
+    degrees the mixer gives Q equal to I, and one design serves both branches.
+    A point is set by its own sample and the one before it, and the earlier
+    sample is kept as near full scale as the target allows, with alternating sign.
+    """
+    targets = threshold_targets()
+    modulus = 1 << LANE_SHIFT
+    samples = []
+    words = []
+    for k in range(LANES):
+        sine, cosine = sine_cosine(offsets[k])
+        assert sine == -cosine, "Q equals I only where the sine is minus the cosine"
+        mix = {x: wrap((x * cosine + 256) >> 9, 18) for x in range(-2048, 2048)}
+        c = [wrap(value, 16) for value in coefficients[k]]
+
+        # Index the first tap's contribution by its residue
+        by_residue = {}
+        for x in range(-2048, 2048):
+            by_residue.setdefault(c[0] * mix[x] % modulus, []).append(x)
+
+        # Start from full scale with alternating sign
+        x = [(2047 if n % 2 == 0 else -2048) if rng.random() < 0.5 else rng.randrange(-2048, 2048)
+             for n in range(PERIOD)]
+        for t in sorted(targets):
+            n = t - delays[k]
+            residue, sum_residue = targets[t]
+            rest = sum(c[j] * mix[x[n - j]] for j in range(2, LANE_TAPS))
+            need = None
+            if k == LANES - 1:
+                need = (sum_residue - sum(words[lane][t - delays[lane]] for lane in range(k))) % 8
+            sign = 1 if (n // 2) % 2 == 0 else -1
+            choice = None
+            for magnitude in range(2048, -1, -1):
+                free = max(-2048, min(2047, sign * magnitude))
+                base = rest + c[1] * mix[free]
+                for candidate in by_residue.get((residue - base) % modulus, []):
+                    total = base + c[0] * mix[candidate]
+                    if need is None or ((total + LANE_ROUND) >> LANE_SHIFT) % 8 == need:
+                        choice = (candidate, free)
+                        break
+                if choice:
+                    break
+            assert choice, f"no samples put lane {k} point {t} on its threshold"
+            x[n], x[n - 1] = choice
+
+        # Lane words over one frame
+        lane_words = []
+        for n in range(PERIOD):
+            total = sum(c[j] * mix[x[(n - j) % PERIOD]] for j in range(LANE_TAPS))
+            lane_words.append(wrap((total + LANE_ROUND) >> LANE_SHIFT, 24))
+        samples.append(x)
+        words.append(lane_words)
+
+    # Check the sums against the targets
+    for t, (_, sum_residue) in targets.items():
+        total = sum(words[k][t - delays[k]] for k in range(LANES))
+        assert total % 8 == sum_residue, f"point {t}: lane words sum to {total}"
+    return samples, [[(word, word) for word in lane_words] * 2 for lane_words in words]
+
+
 def make_streams():
     rng = random.Random(2718)
     delays = [rng.randrange(4) for _ in range(LANES)]
@@ -192,7 +267,18 @@ def make_streams():
     # Constant full scale at 45 degrees, for saturation
     saturate = Stream("saturate", 2, [[2047] * PERIOD for _ in range(LANES)], [0] * LANES,
                       [0x20000000] * LANES, [[32767] * LANE_TAPS for _ in range(LANES)], delays)
-    return [main, tone, saturate]
+
+    # Full-scale samples and extreme coefficients that hold both rounding steps on their thresholds
+    offsets = [0x60000000 if k % 2 == 0 else 0xE0000000 for k in range(LANES)]
+    coefficients = []
+    for k in range(LANES):
+        first = [32767, 21845] if k % 2 == 0 else [-32767, -21846]
+        coefficients.append(first + [EXTREME_COEFFICIENTS[(k + j) % 8] for j in range(LANE_TAPS - 2)])
+    samples, words = threshold_samples(random.Random(3141), offsets, coefficients, delays)
+    rounding = Stream("rounding", 3, samples, [0] * LANES, offsets, coefficients, delays)
+    for t in range(PERIOD):
+        assert rounding.point(t) == aligned_point(words, delays, t + PERIOD), f"rounding point {t}"
+    return [main, tone, saturate, rounding]
 
 
 # Registers, triggers, slots and records
@@ -426,6 +512,7 @@ OP_CHECK_DMA = 0x0D
 OP_RACE = 0x0E
 OP_END = 0x0F
 OP_FRAME_PHASE = 0x10
+OP_SCAN_HOLD = 0x11
 
 GROUP_ANY_PHASE = 1 << 16
 GROUP_MEASURED = 1 << 17
@@ -515,6 +602,9 @@ class Script:
 
     def frame_phase(self, phase):
         self.op(OP_FRAME_PHASE, phase, (), f"wait for cycle {phase} of the frame")
+
+    def scan_hold(self, cycles, address, data):
+        self.op(OP_SCAN_HOLD, cycles, [address, data], f"scan mode for {cycles} cycles, write {address:03x}")
 
     def end(self):
         self.op(OP_END, 0, (), "end")
@@ -878,8 +968,8 @@ def script_rx_late_stop(streams):
     rng = random.Random(53)
     stream = streams[0]
 
-    # Lane 4's converter clock has not started
-    script.say("late converter clock")
+    # Converter clocks start after the core reset, lane 4 later than the rest
+    script.say("late converter clocks")
     script.read(ADDRESS_ID, expect=0)
     script.configure(stream)
     script.group(0, [(0, 0, 0)], any_phase=True)
@@ -1160,7 +1250,7 @@ def script_align_retry(streams):
 def script_nco_sync(streams):
     script = Script("nco_sync", streams)
     rng = random.Random(79)
-    main, tone, saturate = streams
+    main, tone, saturate, rounding = streams
     script.bring_up(main)
 
     # A tone mixed to DC adds in phase across shots and records
@@ -1190,6 +1280,15 @@ def script_nco_sync(streams):
     triggers = [(0 if i == 0 else 4, 0, 3) for i in range(shots)]
     triggers += [(4, 2, 3) for _ in range(3)]
     script.group(0, triggers)
+    script.drain()
+
+    # Every point of the frame, with each rounding step on its threshold
+    script.switch(rounding)
+    script.say("rounding thresholds")
+    script.set_slot(0, PERIOD, 1)
+    script.set_slot(1, PERIOD // 2, 2)
+    script.group(0, [(0, 0, 0)])
+    script.group(rng.randrange(PERIOD), [(0, 1, 1), (PERIOD // 2, 2, 1)])
     script.drain()
     script.check_counters()
     script.check_lanes()
@@ -1318,6 +1417,16 @@ def script_registers(streams):
     script.drain()
     script.check_counters()
     script.check_lanes()
+
+    # Scan mode with scan_clk stopped holds every flop, the lane FIFOs included.
+    # STATUS is not read after it because a lane whose converter clock is high
+    # when scan_mode falls takes one extra sample, which may cost the alignment.
+    script.say("scan mode holds")
+    script.scan_hold(200, slot_length_address(1), 500)
+    script.check_lanes()
+    script.read(slot_length_address(1))
+    script.read(ADDRESS_ACCEPTED)
+    script.read(ADDRESS_REJECTED)
     script.end()
     return script
 

@@ -8,7 +8,7 @@ module avg_tb;
 
   localparam int FRAME = 256;
   localparam int SCRIPT_WORDS = 131072;
-  localparam int STREAM_WORDS = 16384;
+  localparam int STREAM_WORDS = 20480;
   localparam int QUEUE = 256;
   localparam int BATCH = 64;
   localparam int MAX_ERRORS = 8;
@@ -31,6 +31,7 @@ module avg_tb;
   localparam logic [7:0] OP_RACE = 8'h0E;
   localparam logic [7:0] OP_END = 8'h0F;
   localparam logic [7:0] OP_FRAME_PHASE = 8'h10;
+  localparam logic [7:0] OP_SCAN_HOLD = 8'h11;
 
   // record kinds
   localparam int RECORD_NORMAL = 0;
@@ -811,6 +812,35 @@ module avg_tb;
              race_outcome == 0 ? old_length : script_memory[new_record + 1]);
   endtask
 
+  // Enter scan mode with scan_clk held low while the functional clocks run on.
+  // Every flop must hold, so the lane FIFOs neither fill nor drain, and a
+  // trigger and a register write in the meantime are never seen. The mode
+  // changes with core_clk and hclk low to avoid a stray edge on either root.
+  task automatic scan_hold(input int cycles, input logic [11:0] address, input logic [31:0] data);
+    longint      entered;
+    logic        response;
+    logic [31:0] seen;
+    @(negedge hclk);
+    @(negedge core_clk);
+    scan_mode = 1'b1;
+    entered = cycle;
+    $display("%s: scan mode with scan_clk stopped from cycle %0d", test_name, entered);
+
+    // Offer a trigger and a write that must go unseen
+    @(negedge core_clk);
+    pp_trigger = 1'b1;
+    pp_step = 2'd0;
+    pp_slot = 2'd0;
+    @(negedge core_clk);
+    trigger_idle();
+    ahb_single(1'b1, address, data, response, seen);
+
+    // Leave at a falling core_clk edge with hclk low
+    while (cycle < entered + cycles || hclk) @(negedge core_clk);
+    scan_mode = 1'b0;
+    $display("%s: functional mode again at cycle %0d", test_name, cycle);
+  endtask
+
   task automatic drain(input int limit);
     int waited;
     waited = 0;
@@ -987,6 +1017,10 @@ module avg_tb;
           @(negedge core_clk);
           while (int'(cycle % FRAME) != argument) @(negedge core_clk);
           script_counter++;
+        end
+        OP_SCAN_HOLD: begin
+          scan_hold(argument, script_memory[script_counter + 1][11:0], script_memory[script_counter + 2]);
+          script_counter += 3;
         end
         OP_END: begin
           script_done = 1'b1;
@@ -1378,8 +1412,10 @@ module avg_tb;
   endtask
 
   task automatic test_rx_late_stop();
-    rx_enable_request[4] = 1'b0;
+    rx_enable_request = 8'h00;
     power_on(40);
+    $display("%s: converter clocks start after the core reset, lane 4 later", test_name);
+    rx_enable_request = 8'hEF;
     run_script();
     $display("%s: lane 4 clock starts", test_name);
     rx_enable_request[4] = 1'b1;
