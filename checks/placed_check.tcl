@@ -223,10 +223,10 @@ if {$level eq "avg_top"} {
   foreach inst $macros {
     set master [[$inst getMaster] getName]
     if {$master eq "avg_lane"} {
-      regexp {lane\[(\d+)\]} [$inst getName] -> index
+      regexp {lane\\?\[(\d+)\\?\]} [$inst getName] -> index
       lappend lanes [list $index $inst]
     } elseif {$master eq "fakeram_256x64"} {
-      regexp {bank\[(\d+)\]} [$inst getName] -> index
+      regexp {bank\\?\[(\d+)\\?\]} [$inst getName] -> index
       lappend srams [list $index $inst]
     }
   }
@@ -239,6 +239,7 @@ if {$level eq "avg_top"} {
 
   # Lanes in one row, R0, at a 50 um pitch, lane 0 at the west
   set previous {}
+  set pitches {}
   foreach pair $lanes {
     lassign $pair index inst
     if {[$inst getOrient] ne "R0"} {
@@ -248,11 +249,21 @@ if {$level eq "avg_top"} {
     set y [um [[$inst getBBox] yMin]]
     if {$previous ne ""} {
       lassign $previous px py
-      if {abs($x - $px - 50.0) > 0.01 || abs($y - $py) > 0.01} {
-        fail [format "lane %d at (%.2f, %.2f), not 50 um east of the previous" $index $x $y]
+      # The pitch is the multiple of the 0.144 um M5 track pitch nearest
+      # 50 um, so that every lane sits at the same track phase
+      set pitch [expr {$x - $px}]
+      set tracks [expr {$pitch / 0.144}]
+      if {abs($pitch - 50.0) > 0.072 || abs($tracks - round($tracks)) > 0.001 || abs($y - $py) > 0.001} {
+        fail [format "lane %d at (%.3f, %.3f), %.3f um from the previous, not a track multiple within half a track of 50 um" $index $x $y $pitch]
+      } else {
+        lappend pitches [format %.3f $pitch]
       }
     }
     set previous [list $x $y]
+  }
+
+  if {[llength $pitches] == 7} {
+    pass "lanes in one row at a pitch of [lsort -unique $pitches] um"
   }
 
   # Each lane's rx pins straight above their die pins
@@ -324,17 +335,23 @@ if {$level eq "avg_top"} {
     fail [format "a channel between macros is %.2f um wide, over 12" $widest]
   }
 
-  # Keep-outs round the macros
-  set bare 0
+  # Keep-outs round the macros: no row within 1 um of a macro
+  set keepout [expr {int(1.0 * [$block getDbUnitsPerMicron])}]
+  set crowded 0
   foreach inst $macros {
-    if {[$inst getHalo] eq "NULL"} {
-      incr bare
+    set box [$inst getBBox]
+    foreach row [$block getRows] {
+      set rbox [$row getBBox]
+      if {[$rbox xMin] < [$box xMax] + $keepout && [$box xMin] - $keepout < [$rbox xMax] &&
+          [$rbox yMin] < [$box yMax] + $keepout && [$box yMin] - $keepout < [$rbox yMax]} {
+        incr crowded
+        fail "row [$row getName] lies within 1 um of macro [$inst getName]"
+        break
+      }
     }
   }
-  if {[llength [$block getBlockages]] > 0 || $bare == 0} {
-    pass "keep-outs: [llength [$block getBlockages]] blockages, [expr {[llength $macros] - $bare}] macro halos"
-  } else {
-    fail "no placement blockage and no macro halo"
+  if {$crowded == 0} {
+    pass "no row within 1 um of any of the [llength $macros] macros"
   }
 }
 

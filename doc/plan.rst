@@ -514,6 +514,11 @@ the placed lane reads 3,154 / 5,520 = 57.1%. The height is corrected at the firs
 routed area / (0.58 x 46 um), which is 139 um at the high end. The die grows
 by the same amount.
 
+The first synthesis at five taps gave 24,933 cells and 3,211 um2, more than
+the estimate. The flow therefore sizes the lane from the scan-swapped area
+with 16% growth to routing at 58%, which gives 46.08 x 151.2 um. The placed
+lane reads 52% of that core (run lane-5taps in the runs table).
+
 Die
 ~~~
 
@@ -558,6 +563,11 @@ alignment queues (8 lanes x 8 words x 49 bits), which with their logic is
 about 2,600 um2 in 12 x 400 = 4,800 um2 at 54%. Synthesis gives more flops on
 both counts (`Cell counts`_), so both areas are likely low. They are checked at the first placed
 run of the top.
+
+As built, the die is 399.744 x 227.4 um. The lanes are 151.2 um tall, the
+pitch is 49.968 um (the multiple of the 0.144 um track pitch nearest 50 um,
+so that every lane sits at the same track phase), and the SRAM row starts at
+172.8 um.
 
 Clock insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,81 @@
+Runs
+====
+
+Every run that decided something, in order. Slack is setup at SS with 5%
+derates and 25 ps of uncertainty, with ideal clocks before the tree. Hold is
+the worst hold slack at FF where it was measured. Area is standard-cell area
+without macros, as OpenROAD reports it after the stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - lane-4taps
+     - avg_lane
+     - placement
+     - +0.6
+     - 0
+     - not run
+     - not run
+     - not run
+     - 2,872
+     - `Trial netlist <trial-netlist.rst>`_
+   * - lane-5taps
+     - avg_lane
+     - placement
+     - +0.6
+     - 0
+     - +40.1 (estimated parasitics)
+     - not run
+     - not run
+     - 3,394
+     - `Trial netlist <trial-netlist.rst>`_
+   * - lane-cts-first
+     - avg_lane
+     - clock tree
+     - -4.3
+     - -8.6
+     - not measured
+     - not run
+     - not run
+     - 3,472
+     - `Trial netlist <trial-netlist.rst>`_
+   * - top-merged
+     - avg_top
+     - placement
+     - -402.7
+     - -225,600
+     - not run
+     - not run
+     - not run
+     - 5,564 (synthesized)
+     - `Trial netlist <trial-netlist.rst>`_
+   * - top-buffered
+     - avg_top
+     - placement
+     - -120.9
+     - -34,305
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - `Trial netlist <trial-netlist.rst>`_
+   * - top-unmerged
+     - avg_top
+     - placement
+     - +1.2
+     - 0
+     - not run
+     - not run
+     - not run
+     - 6,844
+     - `Trial netlist <trial-netlist.rst>`_

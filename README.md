@@ -11,28 +11,34 @@ a hardened lane partition (`avg_lane`) under a top level (`avg_top`).
 ![Placed top level](runs/trial-netlist/avg_top_place.png)
 
 **Status: not signed off.** Both levels are synthesized and placed at the
-specification's clock. Clock trees, routing, GDS and sign-off are open. The
-figures below come from the runs named in the table and listed in
-[runs/runs.rst](runs/runs.rst).
+specification's clock with setup met at SS, and the bench, coverage and
+mutants pass. Clock trees, routing, GDS and the whole sign-off runs are
+open, so no figure below is a sign-off figure.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained throughput | 1000 points per kilocycle | 1000 | bench workload |
-| Bench runs | 12 pass | 12 pass | bench |
-| Coverage, lines and branches | 90% | 99.8%, 99.3% | bench |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | bench |
-| Lane cells (LANE_TAPS = 5) | about 24,000 | 24,933 synthesized | trial-netlist |
-| Top's own cells | about 14,000 | PENDING | trial-netlist |
-| Lane setup WNS at SS, placed | within 5% of 888.9 ps | PENDING | trial-netlist |
-| Top setup WNS at SS, placed | within 5% of 888.9 ps | PENDING | trial-netlist |
-| Lane utilization | 58% routed | 52% placed | trial-netlist |
-| core_clk insertion, skew | 595 ps, 100 ps | not measured | |
-| Lane capture spread | 40 ps | not measured | |
-| SLVT share | 28% | PENDING | trial-netlist |
+| Sustained throughput | 1000 points per kilocycle | 1000 | bench, workload run |
+| Bench runs | 12 pass | 12 pass, 15.5 s of simulation | bench |
+| Coverage, lines and branches | 90%, 90% | 99.75%, 99.49% | bench |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 (second draw 27, 18) | bench |
+| Accumulate loop model | no error | no error, 4,680,312 states | `make model` |
+| Lane cells, LANE_TAPS = 5 | about 24,000 | 24,933 synthesized | trial-netlist |
+| Top's own cells | about 14,000 | 39,150 synthesized (over the estimate) | trial-netlist |
+| Lane setup WNS at SS, placed | no worse than -44 ps | +0.6 ps | lane-5taps |
+| Top setup WNS at SS, placed | no worse than -44 ps | +1.2 ps | top-unmerged |
+| Lane utilization | 58% routed | 51.9% placed | lane-5taps |
+| Top channels | 12 um at most | 12.00 um | top-unmerged |
+| SLVT share | 28% at most | lane 0.2%, top 2.9%, placed | lane-5taps, top-unmerged |
+| Lane capture spread | 40 ps | 20 to 35 ps, placed data only | checks on lane-5taps |
+| core_clk insertion, skew | 595 ps, 100 ps | not measured on a built tree | |
 | Static IR drop | 1% lane, 2% top | not measured | |
 | Sign-off at both levels | SIGNOFF PASS | not run | |
+
+The run names refer to [runs/runs.rst](runs/runs.rst). Figures from placed
+databases use estimated parasitics and ideal clocks. The SRAM has a typical
+view only, so every figure that times it is an estimate with a 10% derate.
 
 ## Using it
 
