@@ -7,7 +7,7 @@ export TMPDIR ?= /tmp
 THREADS ?= 4
 SIGNOFF_OUT ?= build/signoff
 
-.PHONY: help test bench mutants early placed-check placed-check-fail clean
+.PHONY: help test bench mutants early placed-check placed-check-top placed-check-fail clean
 
 help:
 	@echo "make test      CI: lock, design, bench and mutants, the lane through global placement, early sign-off, placed checks"
@@ -43,6 +43,14 @@ placed-check: lane-place
 	    || { grep -A20 sdc_check: build/checks/sdc_check.log; exit 1; }; \
 	  grep sdc_check: build/checks/sdc_check.log; \
 	done
+
+# The same checks on the placed top, outside CI
+placed-check-top: top-place
+	@mkdir -p build/checks
+	CHECK_LEVEL=avg_top CHECK_DB=build/avg_top/3_place.odb FLOW_LIB_DIR=$(abspath build/lib) \
+	  openroad -no_init -no_splash -exit -threads $(THREADS) checks/placed_check.tcl > build/checks/placed_check_top.log 2>&1 \
+	  || { grep placed_check: build/checks/placed_check_top.log; exit 1; }
+	@grep placed_check: build/checks/placed_check_top.log
 
 # The placed check must fail on a bad input
 placed-check-fail: lane-place

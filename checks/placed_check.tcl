@@ -20,20 +20,8 @@ proc um {dbu} {
 }
 
 # Load the kit, the level's settings and the database
-set ::env(FLOW_LEVEL) $level
 set ::env(FLOW_OUT) build/$level
-if {![info exists ::env(FLOW_LIB_DIR)]} {
-  set ::env(FLOW_LIB_DIR) [file normalize build/lib]
-}
-source flow/common/kit.tcl
-source flow/$level/setup.tcl
-suppress_message STA 1212
-suppress_message STA 1111
-define_corners ss
-foreach lib [concat [kit_libs SS] $macro_libs_slow] {
-  read_liberty -corner ss $lib
-}
-read_db $db_file
+source checks/load_db.tcl
 set block [ord::get_db_block]
 puts "placed_check: $level from $db_file"
 

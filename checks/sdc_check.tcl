@@ -5,19 +5,7 @@ set db_file $::env(CHECK_DB)
 set sdc $::env(CHECK_SDC)
 set failures 0
 
-set ::env(FLOW_LEVEL) $level
-if {![info exists ::env(FLOW_LIB_DIR)]} {
-  set ::env(FLOW_LIB_DIR) [file normalize build/lib]
-}
-source flow/common/kit.tcl
-source flow/$level/setup.tcl
-suppress_message STA 1212
-suppress_message STA 1111
-define_corners ss
-foreach lib [concat [kit_libs SS] $macro_libs_slow] {
-  read_liberty -corner ss $lib
-}
-read_db $db_file
+source checks/load_db.tcl
 
 # Read the mode's constraints and keep every message
 sta::redirect_string_begin
