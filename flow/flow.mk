@@ -88,3 +88,17 @@ lane-synth-taps: $(FLOW_LIB_DIR)/.unpacked
 	    env FLOW_LEVEL=avg_lane FLOW_OUT=$$dir FLOW_LIB_DIR=$(FLOW_LIB_DIR) FLOW_RTL="$$rtl" \
 	    FLOW_TARGET=lane-synth-taps $(YOSYS) -c flow/common/synth.tcl || exit 1; \
 	done
+
+# Routing and final layout of the lane
+.PHONY: lane-route lane-final
+lane-route: lane-cts
+	@$(FLOW_STAGE) $(LANE_DIR)/5_route.odb $(LANE_DIR)/logs/5_route.log \
+	  $(LANE_DIR)/4_cts.odb $(LANE_SDC) flow/common/load.tcl flow/common/kit.tcl \
+	  flow/common/route.tcl flow/common/report.tcl flow/avg_lane/setup.tcl $(wildcard flow/avg_lane/route.tcl) -- \
+	  env $(LANE_ENV) FLOW_TARGET=lane-route $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/common/route.tcl
+
+lane-final: lane-route
+	@$(FLOW_STAGE) $(LANE_DIR)/6_final.gds $(LANE_DIR)/logs/6_final.log \
+	  $(LANE_DIR)/5_route.odb $(LANE_SDC) flow/common/load.tcl flow/common/kit.tcl \
+	  flow/common/final.tcl flow/common/report.tcl flow/avg_lane/setup.tcl scripts/layout_image.py -- \
+	  env $(LANE_ENV) FLOW_TARGET=lane-final $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/common/final.tcl

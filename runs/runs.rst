@@ -79,3 +79,13 @@ without macros, as OpenROAD reports it after the stage.
      - not run
      - 6,844
      - `Trial netlist <trial-netlist.rst>`_
+   * - lane-route-first
+     - avg_lane
+     - GDS
+     - -6.9
+     - -6.9
+     - +7.4
+     - 0
+     - 0 (router)
+     - 3,429
+     - `Lane route, first pass <lane-route-first.rst>`_

@@ -91,3 +91,7 @@ reason = "the flow swaps in scan flops and stitches the chain after synthesis"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where the chain passes from the rx_fclk tree to the core_clk tree"
+
+# The accumulator SRAM, which the lane's bench (the top's) simulates
+[[macro]]
+name = "fakeram_256x64"

@@ -3,25 +3,27 @@
 set input_db $::env(FLOW_OUT)/3_place.odb
 source flow/common/load.tcl
 
-# Level-specific clock settings
+# Level-specific trees and repair, or the stock ones
 if {[file exists flow/$level/clock.tcl]} {
   source flow/$level/clock.tcl
+} else {
+  # Build the trees from LVT buffers
+  clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -sink_clustering_enable -repair_clock_nets
+
+  # Read the constraints again with the tree built, so that the clocks are
+  # propagated and the port budgets count from the measured arrival
+  set clock_tree_built 1
+  read_sdc [lindex $sdc_files 0]
+  estimate_parasitics -placement
+
+  # Repair setup at SS, then hold at FF
+  repair_timing -setup -setup_margin 0 -repair_tns 100
+  repair_timing -hold -hold_margin 10
+  detailed_placement
 }
 
-# Build the trees from LVT buffers
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -repair_clock_nets
-
-# Read the constraints again with the tree built, so that the clocks are
-# propagated and the port budgets count from the measured arrival
-set clock_tree_built 1
-read_sdc [lindex $sdc_files 0]
-estimate_parasitics -placement
-
-# Repair setup at SS, then hold at FF
-repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 10
-detailed_placement
+# Legality
 check_placement -verbose
 
 # Tie the supply pins of repair buffers and tree cells
@@ -31,6 +33,9 @@ global_connect
 estimate_parasitics -placement
 source flow/common/report.tcl
 stage_report 4_cts
-report_clock_skew >> $out/4_cts.rpt
-report_clock_latency >> $out/4_cts.rpt
+foreach scene {ss ff} {
+  report_clock_skew -scenes $scene >> $out/4_cts.rpt
+  report_clock_latency -scenes $scene >> $out/4_cts.rpt
+}
+report_cts -out_file $out/4_cts_tree.rpt
 write_db $out/4_cts.odb

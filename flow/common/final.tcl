@@ -1,0 +1,56 @@
+# Final stage
+
+set input_db $::env(FLOW_OUT)/5_route.odb
+source flow/common/load.tcl
+source flow/common/report.tcl
+set clock_tree_built 1
+read_sdc [lindex $sdc_files 0]
+
+# Fill the free sites
+# Plain fillers only, because decap cells added after routing can break
+# spacing to the wires. Each flavour needs its own beside its cells.
+set fillers {}
+foreach flavour $flavours {
+  lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# Database and DEF
+# Both are written ahead of extraction, which drops the router's patches.
+write_db $out/6_final.odb
+write_def $out/6_final.def
+
+# Technology file for the stream
+# Its LEF paths count from the DEF's folder, so it is written beside the DEF.
+set lyt $out/6_final.lyt
+exec $::env(PYTHON_EXE) $::env(FLOW_HOME)/util/generate_klayout_tech.py \
+  --template $platform_dir/KLayout/asap7.lyt --output $lyt \
+  --lef-files $tech_lef {*}$cell_lefs {*}$macro_lefs --reference-dir $out
+
+# Stream the GDS with the cells kept as instances of the kit's layouts
+set cell_gds {}
+foreach flavour $flavours {
+  lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_${flavour}_220121a.gds
+}
+puts "final: streaming $out/6_final.gds"
+exec klayout -zz -rd design_name=$top_module -rd in_def=$out/6_final.def \
+  -rd in_files=[join $cell_gds " "] -rd seal_file= -rd out_file=$out/6_final.gds \
+  -rd tech_file=$lyt -rd layer_map= -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
+
+# Picture of the routed lane
+exec $::env(PYTHON_EXE) scripts/layout_image.py $out/6_final.def $out/6_final.png $tech_lef {*}$cell_lefs {*}$macro_lefs
+
+# Report on extracted parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/6_final.spef
+foreach corner $corners {
+  read_spef -corner $corner $out/6_final.spef
+}
+stage_report 6_final
+foreach scene {ss ff} {
+  report_clock_skew -scenes $scene >> $out/6_final.rpt
+  report_clock_latency -scenes $scene >> $out/6_final.rpt
+}

@@ -1,0 +1,76 @@
+# Routing stage
+
+set input_db $::env(FLOW_OUT)/4_cts.odb
+source flow/common/load.tcl
+source flow/common/report.tcl
+set clock_tree_built 1
+read_sdc [lindex $sdc_files 0]
+
+# Level-specific routing settings
+if {[file exists flow/$level/route.tcl]} {
+  source flow/$level/route.tcl
+}
+
+# Global route
+# It stops with GRT-0116 on any overflow, after writing the congestion report.
+set start [clock seconds]
+set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.25
+if {[catch {global_route -guide_file $out/5_route.guide \
+    -congestion_report_file $out/5_route_congestion.rpt -verbose} message]} {
+  puts "route: global route overflows, see $out/5_route_congestion.rpt"
+  error $message
+}
+puts "route: global route done in [expr {[clock seconds] - $start}] s, no overflow"
+
+# Timing on the global routes
+estimate_parasitics -global_routing
+set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
+set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
+puts [format "route: global route worst setup slack %.1f ps, hold slack %.1f ps" $setup_slack $hold_slack]
+
+# Repair what the routes cost, with the routes kept up to date
+if {$setup_slack < 0 || $hold_slack < 0} {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0 -repair_tns 100
+  repair_timing -hold -hold_margin 10
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $out/5_route_congestion_repair.rpt
+  estimate_parasitics -global_routing
+  set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
+  set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
+  puts [format "route: after repair worst setup slack %.1f ps, hold slack %.1f ps" $setup_slack $hold_slack]
+}
+
+# Stop short of detailed routing when timing is far from met
+# A 25 ps miss is about what detailed routing has given back on this kit.
+if {$setup_slack < -25 || $hold_slack < -5} {
+  error "route: timing too far from met for detailed routing"
+}
+global_connect
+
+# Detailed route
+set start [clock seconds]
+detailed_route -output_drc $out/5_route_drc.rpt -verbose 1
+set markers 0
+if {[file exists $out/5_route_drc.rpt]} {
+  set handle [open $out/5_route_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type} [read $handle]]
+  close $handle
+}
+puts "route: detailed route done in [expr {[clock seconds] - $start}] s, $markers DRC markers"
+
+# Antennas
+check_antennas -report_file $out/5_route_antenna.rpt
+
+# Database, then the report on extracted parasitics
+write_db $out/5_route.odb
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/5_route.spef
+foreach corner $corners {
+  read_spef -corner $corner $out/5_route.spef
+}
+stage_report 5_route
+foreach scene {ss ff} {
+  report_clock_latency -scenes $scene >> $out/5_route.rpt
+}
