@@ -12,8 +12,9 @@ a hardened lane partition (`avg_lane`) under a top level (`avg_top`).
 
 **Status: not signed off.** Both levels are synthesized and placed at the
 specification's clock with setup met at SS, and the bench, coverage and
-mutants pass. Clock trees, routing, GDS and the whole sign-off runs are
-open, so no figure below is a sign-off figure.
+mutants pass. The lane has a first clock tree, routing and GDS, with misses
+listed in its run record. The top's clock tree and routing and the whole
+sign-off runs are open, so no figure below is a sign-off figure.
 
 ## Targets and results
 
@@ -32,13 +33,31 @@ open, so no figure below is a sign-off figure.
 | Top channels | 12 um at most | 12.00 um | top-unmerged |
 | SLVT share | 28% at most | lane 0.2%, top 2.9%, placed | lane-5taps, top-unmerged |
 | Lane capture spread | 40 ps | 20 to 35 ps, placed data only | checks on lane-5taps |
-| core_clk insertion, skew | 595 ps, 100 ps | not measured on a built tree | |
+| Lane routed, setup and hold | no negative slack | -6.9 ps at SS, +7.4 ps at FF | lane-route-first |
+| Lane core_clk tree | 190 ps, 20 ps (plan's share) | 142 to 183 ps, 25.4 ps skew | lane-route-first |
+| core_clk insertion, skew, flat | 595 ps, 100 ps | not measured: the top has no tree yet | |
 | Static IR drop | 1% lane, 2% top | not measured | |
 | Sign-off at both levels | SIGNOFF PASS | not run | |
 
 The run names refer to [runs/runs.rst](runs/runs.rst). Figures from placed
 databases use estimated parasitics and ideal clocks. The SRAM has a typical
 view only, so every figure that times it is an estimate with a 10% derate.
+
+The placed figures come from the RTL and flow of commit a98b841, the lane's
+routed figures from commit d109d27, and the bench figures from commit
+467b461. RTL freeze has not been declared.
+
+## Open items
+
+- The top's clock tree, routing and GDS, and the flat insertion, skew and
+  capture-spread figures on routed data.
+- The lane's skew (25.4 ps against 20 ps), its one setup miss of 6.9 ps, a
+  buffer tree for `scan_en`, shift-mode hold on the rx inputs, DRC and LVS.
+- The whole sign-off runs of both levels, and `make signoff`.
+- Five survivors of a second mutant draw (`--seed 2`), listed in
+  [the trial netlist record](runs/trial-netlist.rst).
+- The top's own logic is 39,150 cells against an estimate of 14,000, and the
+  die is 227.4 um tall against the plan's 195 um.
 
 ## Using it
 
@@ -50,6 +69,9 @@ The repository builds from its own checkout with the tools below.
 | `make model` | the Murphi model of the accumulate loop, outside CI (under five minutes) |
 | `make lane-place`, `make top-place` | a level through placement, a database per stage under build/LEVEL/ |
 | `make lane-cts`, `make lane-views` | the lane's clock tree and its abstract and timing views for the top |
+| `make lane-route`, `make lane-final` | the lane's routing, fill and GDS |
+| `make placed-check-top` | the placed checks on the top |
+| `make checks` | the project's own checks of what sign-off does not measure (`CHECKS_STAGE=place` for placed data) |
 
 `make test` is the test command. It ends with a line that counts the steps
 that passed and failed.
