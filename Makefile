@@ -10,9 +10,8 @@ SIGNOFF_OUT ?= build/signoff
 .PHONY: help test bench mutants early placed-check placed-check-top placed-check-fail clean
 
 help:
-	@echo "make test      CI: lock, design, bench and mutants, the lane through global placement, early sign-off, placed checks"
+	@echo "make test      CI: lock, design, bench, coverage and mutants, the lane through global placement, early sign-off, placed checks"
 	@echo "make model     Murphi model of the accumulate loop (outside CI)"
-	@echo "make signoff   every level from a clean checkout to GDS, then sign-off and the project's own checks"
 
 -include flow/flow.mk
 -include model/model.mk
