@@ -123,7 +123,7 @@ var
   bank_r4: stage_t;
   readout_wait: 0..READOUT_WAIT;
 
--- clear helpers
+-- clearing procedures
 procedure ClearStage(var s: stage_t);
 begin
   undefine s;

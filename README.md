@@ -86,7 +86,7 @@ that passed and failed.
 | Verilator, Icarus Verilog | benches and the project's own simulations |
 | KLayout | layout pictures and GDS |
 | rumur | `make model` (Debian package) |
-| jq, tclsh, python3 | the flow's helpers (Debian packages) |
+| jq, tclsh, python3 | used by the flow's scripts (Debian packages) |
 
 ## Layout of the repository
 
