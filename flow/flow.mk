@@ -51,7 +51,7 @@ $(2)-place: $(2)-floorplan
 $(2)-cts: $(2)-place
 	@$(FLOW_STAGE) $$($(3)_DIR)/4_cts.odb $$($(3)_DIR)/logs/4_cts.log \
 	  $$($(3)_DIR)/3_place.odb $$($(3)_SDC) $$($(3)_MACROS) flow/common/load.tcl flow/common/kit.tcl \
-	  flow/common/cts.tcl flow/common/report.tcl flow/$(1)/setup.tcl $(wildcard flow/$(1)/clock.tcl) -- \
+	  flow/common/cts.tcl flow/common/report.tcl flow/$(1)/setup.tcl $(wildcard flow/$(1)/clock.tcl) $$($(3)_CTS_SCRIPTS) -- \
 	  env $$($(3)_ENV) FLOW_TARGET=$(2)-cts $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/common/cts.tcl
 
 # Routing, then fill, GDS and the final report
@@ -69,6 +69,8 @@ $(2)-final: $(2)-route
 	  env $$($(3)_ENV) FLOW_TARGET=$(2)-final $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/common/final.tcl
 endef
 
+# Scripts that a level's clock stage sources besides its own
+TOP_CTS_SCRIPTS := scripts/scan_reorder.tcl
 $(eval $(call flow_level,avg_lane,lane,LANE))
 $(eval $(call flow_level,avg_top,top,TOP))
 # The top finds the lane views in its own build folder

@@ -372,6 +372,10 @@ set means [group_means]
 puts [format "clock: registers at %.1f ps, gated registers at %.1f ps, lane registers at %.1f ps" \
   [dict get $means registers] [dict get $means gates] [dict get $means lanes]]
 
+# Reorder the scan chains leaf by leaf
+source scripts/scan_reorder.tcl
+detailed_placement
+
 # Read the constraints again, now that the tree is built, so that the port
 # budgets count from the measured arrival
 read_sdc [lindex $sdc_files 0]

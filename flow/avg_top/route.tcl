@@ -8,3 +8,9 @@ set route_repair_rounds 1
 # Route in detail from up to 50 ps of setup miss on the global routes, which
 # read setup 20 to 45 ps worse than the routed top on this kit
 set route_setup_floor -50
+
+# Keep more of M2 and M3 free for pin access
+# Two thirds of the first detailed-routing pass's markers lay on M2, where
+# the band's cells and hold buffers crowd the pins, while global routing used
+# only 30% of M3 and M4.
+set route_layer_adjustments {M2 0.5 M3 0.35}

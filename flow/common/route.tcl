@@ -15,6 +15,11 @@ if {[file exists flow/$level/route.tcl]} {
 # It stops with GRT-0116 on any overflow, after writing the congestion report.
 set start [clock seconds]
 set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.25
+if {[info exists route_layer_adjustments]} {
+  dict for {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
 if {[catch {global_route -guide_file $out/5_route.guide \
     -congestion_report_file $out/5_route_congestion.rpt -verbose} message]} {
   puts "route: global route overflows, see $out/5_route_congestion.rpt"
