@@ -131,11 +131,11 @@ without macros, as OpenROAD reports it after the stage.
      - `Top route, first pass <top-route-first.rst>`_
    * - lane-route-fifth
      - avg_lane
-     - GDS, timing sign-off
+     - GDS, whole sign-off, SIGNOFF PASS
      - +3.8 (sign-off)
      - 0 (sign-off)
      - +2.2 (FF, shift)
      - 0
-     - 0 (router)
-     - not recorded
+     - 0 (router), DRC passed
+     - 3,429 (sign-off)
      - `Lane route, fifth pass <lane-route-fifth.rst>`_

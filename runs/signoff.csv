@@ -2,16 +2,16 @@ name,figure,value
 avg_lane,bench_points_per_kcycle,1000
 avg_lane,bench_shot_stream_end_ns,6092
 avg_lane,bench_shot_stream_start_ns,2397
-avg_lane,cell_area_um2,3427.55
+avg_lane,cell_area_um2,3429.17
 avg_lane,core_area_um2,6543.15
 avg_lane,die_area_um2,6967.3
 avg_lane,excepted_endpoints,53
 avg_lane,exceptions,8
-avg_lane,hold_slack_ns,0.005855
+avg_lane,hold_slack_ns,0.002159
 avg_lane,max_delays_ns,0.8889
 avg_lane,period_ns,0.8889
-avg_lane,power_mw,14.721
-avg_lane,setup_slack_ns,0.008139
+avg_lane,power_mw,14.7199
+avg_lane,setup_slack_ns,0.003831
 avg_lane,synth_cells,24933
 avg_lane,timed_endpoints,9308
-avg_lane,wire_length_um,103257
+avg_lane,wire_length_um,103179
