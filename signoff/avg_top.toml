@@ -1,6 +1,9 @@
 # avg_top sign-off
 include = "signoff/avg_top.limits.toml"
 
+# Allow three times each tool's usual time, since the top holds eight lanes
+patience = 3
+
 [files]
 synth = "build/avg_top/1_synth.v"
 odb = "build/avg_top/6_final.odb"

@@ -75,7 +75,11 @@ global_connect
 
 # Detailed route
 set start [clock seconds]
-detailed_route -output_drc $out/5_route_drc.rpt -verbose 1
+set route_options {}
+if {[info exists route_passes]} {
+  lappend route_options -droute_end_iter $route_passes
+}
+detailed_route -output_drc $out/5_route_drc.rpt -verbose 1 {*}$route_options
 set markers 0
 if {[file exists $out/5_route_drc.rpt]} {
   set handle [open $out/5_route_drc.rpt]
