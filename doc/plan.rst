@@ -399,6 +399,9 @@ script. Each lane has one chain, and top chain k runs from ``scan_in[k]``
 through lane k to ``scan_out[k]``. A lockup latch is placed wherever a chain
 passes from one clock tree to another, at the lane boundary and between a
 lane's rx and core sides. No chain ends on the first stage of a synchronizer.
+Once the top's clock tree is built, each stretch of its chains between lockup
+latches is ordered again leaf by leaf, so that neighbouring flops in a chain
+share a clock buffer and shift-mode hold needs few buffers.
 
 Floorplan
 ---------

@@ -139,3 +139,13 @@ without macros, as OpenROAD reports it after the stage.
      - 0 (router), DRC passed
      - 3,429 (sign-off)
      - `Lane route, fifth pass <lane-route-fifth.rst>`_
+   * - top-route-second
+     - avg_top
+     - GDS (routing stopped after two passes), whole sign-off, SIGNOFF FAIL
+     - -95.6 (sign-off)
+     - -1,830 (flow)
+     - -6.1 (FF, func); -206.4 (SS, shift)
+     - 0
+     - 1,792 (router)
+     - 7,441 (sign-off)
+     - `Top route, second pass <top-route-second.rst>`_

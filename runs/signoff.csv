@@ -15,3 +15,19 @@ avg_lane,setup_slack_ns,0.003831
 avg_lane,synth_cells,24933
 avg_lane,timed_endpoints,9308
 avg_lane,wire_length_um,103179
+avg_top,bench_points_per_kcycle,1000
+avg_top,bench_shot_stream_end_ns,6092
+avg_top,bench_shot_stream_start_ns,2397
+avg_top,cell_area_um2,7440.89
+avg_top,core_area_um2,89090.5
+avg_top,die_area_um2,90901.8
+avg_top,excepted_endpoints,204
+avg_top,exceptions,14
+avg_top,hold_slack_ns,-0.206377
+avg_top,max_delays_ns,0.8889
+avg_top,period_ns,0.8889
+avg_top,power_mw,233.248
+avg_top,setup_slack_ns,-0.095644
+avg_top,synth_cells,39126
+avg_top,timed_endpoints,55996
+avg_top,wire_length_um,572913

@@ -8,41 +8,42 @@ into four result slots held in sixteen 256 x 64 SRAMs, which stream out to a
 DMA engine. It is built in ASAP7 at a 1.125 GHz core clock as eight copies of
 a hardened lane partition (`avg_lane`) under a top level (`avg_top`).
 
-![Placed top level](runs/trial-netlist/avg_top_place.png)
+![Routed top level](runs/top-route-second/avg_top_final.png)
 
-**Status: not signed off.** The lane has been taken from RTL to GDS. Its whole
-sign-off run (fourth pass) failed only on two slew pins at FF and on its
-capture flops' distance from the rx registers' mean. The flow now clears
-both, and the fifth pass's timing group passes, but that pass has had no
-whole run.
-The top has its clock trees and global routing, and its detailed routing is
-the open step: no GDS and no sign-off run of the top exist yet. RTL freeze is
-declared at commit a98b841 (see the plan's section on RTL freeze).
+**Status: not signed off.** The lane is signed off: its whole run on the
+fifth pass gave SIGNOFF PASS in both modes at SS, TT and FF. The top has
+reached GDS against the lane's final views and has had its first whole
+sign-off run, which failed. Its detailed routing is stopped after two passes
+with 1,792 router markers, so its layout is not clean, and its misses stand
+in signoff/pending with their figures. RTL freeze is declared at commit
+a98b841 (see the plan's section on RTL freeze).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained throughput | 1000 points per kilocycle | 1000 | bench, workload run |
-| Bench runs | 12 pass | 12 pass | bench |
+| Bench runs | 12 pass | 12 pass on RTL; the top's gate-level runs fail one test (rx_late_stop) from random power-up states (open) | bench, top-route-second |
 | Coverage, lines and branches | 90%, 90% | 99.75%, 99.49% | bench |
 | Mutants caught, top (all, control) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | bench |
 | Mutants caught, lane's own draw | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | lane-route-fourth |
 | Accumulate loop model | no error | no error, 4,680,312 states | `make model` |
-| Lane cells, LANE_TAPS = 5 | about 24,000 | 24,933 synthesized, 24,435 routed | lane-route-fourth |
-| Top's own cells | about 14,000 | 39,150 synthesized (over the estimate) | trial-netlist |
-| Lane setup and hold, sign-off | no negative slack | met in both modes at SS, TT and FF (+8.1 ps setup at SS, +5.9 ps hold at FF) | lane-route-fourth |
-| Lane slew, sign-off | Liberty's limits | no miss (2 pins 4.9 ps over at FF in the fourth pass) | lane-route-fifth |
-| Lane capture flops to rx registers' mean | 44.4 ps | 42.6 ps (47.8 ps in the fourth pass) | lane-route-fifth |
-| Lane DRC, LVS, power, IR drop | pass | pass (14.7 mW) | lane-route-fourth |
-| Lane core_clk insertion | 190 ps | 125.3 ps mean at SS | lane-route-fourth |
+| Lane cells, LANE_TAPS = 5 | about 24,000 | 24,933 synthesized, 24,471 routed | lane-route-fifth |
+| Top's own cells | about 14,000 | 39,150 synthesized, 44,784 routed (over the estimate) | top-route-second |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks (setup +3.8 ps at SS, hold +2.2 ps at FF, 14.72 mW) | lane-route-fifth |
+| Top setup and hold, sign-off | no negative slack | setup -95.6 ps at SS; hold -6.1 ps at FF in func mode and -206.4 ps at SS in shift mode (open) | top-route-second |
+| Top slew, sign-off | Liberty's limits | 89 pins over at SS, worst 1.802 ns on the unbuffered scan_mode (open) | top-route-second |
+| Top router markers | 0 | 1,792 after two passes, routing stopped there (open) | top-route-second |
+| Lane capture flops to rx registers' mean | 44.4 ps | 42.6 ps | lane-route-fifth |
+| Lane DRC, LVS, power, IR drop | pass | pass (14.72 mW) | lane-route-fifth |
+| Lane core_clk insertion | 190 ps | 128.1 ps mean at SS | lane-route-fifth |
 | Lane utilization | 58% routed | 53.0% routed | lane-route-fourth |
-| Top channels | 12 um at most | 12.00 um placed | top-unmerged |
-| SLVT share | 28% at most | lane 1.4% routed, top 5.8% after the clock tree | lane-route-fourth, top-route-first |
-| Lane capture spread | 40 ps | 20 to 35 ps, placed data only | checks on lane-5taps |
-| core_clk insertion, skew, flat | 595 ps, 100 ps | not measured flat; the top's own registers span 320.8 to 458.4 ps at SS with derates after the tree (open) | top-route-first |
-| Static IR drop | 1% lane, 2% top | lane 0.37%; top not run | lane-route-fourth |
-| Sign-off at both levels | SIGNOFF PASS | lane FAIL on 2 items, since cleared in the timing group; top not run | lane-route-fourth, lane-route-fifth |
+| Top channels | 12 um at most | 12.00 um routed | `make checks` on top-route-second |
+| SLVT share | 28% at most | lane 1.4% of 24,471 cells, top 7.4% of 44,760 | `make checks` on top-route-second |
+| Lane capture spread | 40 ps | 1.1 ps at SS, 1.0 ps at FF, every lane instance, flat | `make checks` on top-route-second |
+| core_clk insertion, skew, flat | 595 ps, 100 ps | insertion at most 434.7 ps over 23,196 sinks; spread 142.3 ps (open) | `make checks` on top-route-second |
+| Static IR drop | 1% lane, 2% top | lane 0.37%; top 2.65% on VSS, 2.63% on VDD (open) | lane-route-fourth, top-route-second |
+| Sign-off at both levels | SIGNOFF PASS | lane SIGNOFF PASS; top SIGNOFF FAIL | lane-route-fifth, top-route-second |
 
 The run names refer to [runs/runs.rst](runs/runs.rst). The SRAM has a
 typical view only, so every figure that times it is an estimate with a 10%
@@ -50,20 +51,25 @@ derate.
 
 ## Open items
 
-- The top's detailed routing, fill and GDS. Its first detailed route left
-  18,296 markers after the first pass, mostly on M2, and had not converged
-  when it was stopped.
-- The whole sign-off runs of the top in both modes, and with them the
-  project's flat timing, flat insertion and skew, lane table, scan shift and
-  SLVT checks on final data. Only the four-state reset check has run on this
-  pass (14 of 14 pass, on the RTL and the synthesized netlists).
-- The top's clock skew: its own registers span 137.6 ps at SS with derates,
-  against the plan's 25 ps share, and the SRAM pairs' leaves land 20 ps early
-  to 39 ps late. Repair then needed 5,021 hold buffers.
-- A whole sign-off run of the lane's fifth pass, whose timing group passes,
-  and the top against its views.
+- The top's detailed routing. Its first pass takes about 50 minutes on eight
+  threads and leaves about 15,000 markers. The route stage stops after the
+  second pass (1,792 markers), which is a setting of this pass, not a fix.
+  The markers lie in the band above the lanes (1,019) and the readout strip
+  (675), where the top's cells stand at 60 to 68% of the rows.
+- The top's misses in signoff/pending: setup on the readout's read pointer,
+  shift-mode hold from the hclk to the core_clk tree, the unbuffered
+  scan_mode net, clock slew and port skew on hclk, the converter ports
+  without buffers, the lockup latches into lanes 3 and 4 without a
+  crossing entry, and the gate-level rx_late_stop runs.
+- The top's clock skew: its own registers span 137.4 ps at SS with derates,
+  against the plan's 25 ps share.
+- The project's checks on final data: flat timing, the flat clock spread
+  (142.3 ps) and 1,101 drivers without parasitics in the flat runs fail, as
+  the record top-route-second lists.
 - The lane's flow times the free `scan_en` at the core period and reports
-  -7.6 ps for it; sign-off times it at the shift period, where it passes.
+  -22.1 ps for it; sign-off times it at the shift period, where it passes.
+- The GDS and SPEF carry the date they were written, so a rebuilt final
+  stage makes every stage that reads them stale.
 - `make signoff` has not yet been run from a clean checkout.
 - The top's own logic is 39,150 cells against an estimate of 14,000, and the
   die is 227.4 um tall against the plan's 195 um.
