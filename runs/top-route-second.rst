@@ -205,7 +205,7 @@ netlists and SPEF, each lane's SPEF read under its instance):
        1.1 ps (limit 40 ps), rx_fclk insertion 49.5 to 61.8 ps at SS; FAIL
        only on the 1,101 drivers without parasitics
    * - Scan chains
-     - all nine chains traced from scan_in to scan_out: the lane's 1,839 flops with 1 lockup latch, and the top's eight chains of 3,144 or 3,145 flops each (lane included) with 2 or 3 lockup latches; the lane's chain shifts intact; SCAN_TOP
+     - all nine chains traced from scan_in to scan_out: the lane's 1,839 flops with 1 lockup latch, and the top's eight chains of 3,144 or 3,145 flops each (lane included) with 2 or 3 lockup latches; the lane's chain shifts intact; every chain shifts intact through the routed netlists of both levels (20 of 20 pass)
    * - Four-state reset run
      - 14 of 14 pass on the RTL and the synthesized netlists of both levels
    * - SLVT share

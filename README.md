@@ -40,6 +40,8 @@ a98b841 (see the plan's section on RTL freeze).
 | Lane utilization | 58% routed | 53.0% routed | lane-route-fourth |
 | Top channels | 12 um at most | 12.00 um routed | `make checks` on top-route-second |
 | SLVT share | 28% at most | lane 1.4% of 24,471 cells, top 7.4% of 44,760 | `make checks` on top-route-second |
+| Scan shift, every chain | shifts intact | 9 of 9 chains, routed netlists | `make checks` on top-route-second |
+| Four-state reset run | no unknown control output | 14 of 14 | `make checks-reset` |
 | Lane capture spread | 40 ps | 1.1 ps at SS, 1.0 ps at FF, every lane instance, flat | `make checks` on top-route-second |
 | core_clk insertion, skew, flat | 595 ps, 100 ps | insertion at most 434.7 ps over 23,196 sinks; spread 142.3 ps (open) | `make checks` on top-route-second |
 | Static IR drop | 1% lane, 2% top | lane 0.37%; top 2.65% on VSS, 2.63% on VDD (open) | lane-route-fourth, top-route-second |
