@@ -1,6 +1,38 @@
 # ECO stage
+#
+# One pass a mode, each in a session of its own, since OpenSTA cannot replace
+# one mode's port delays by another's in one session (it stopped on a delay
+# whose reference pin it had dropped). The functional pass repairs setup,
+# slew, capacitance and hold with the scan controls free; the shift pass
+# repairs hold in shift mode, where the paths between the clock domains must
+# hold as well. Each pass routes what it changed, or passes its database
+# through. FLOW_ECO_MODE is func or shift, FLOW_ECO_FROM and FLOW_ECO_TO name
+# the databases.
 
-set input_db $::env(FLOW_OUT)/5_route.odb
+set eco_mode func
+if {[info exists ::env(FLOW_ECO_MODE)]} {
+  set eco_mode $::env(FLOW_ECO_MODE)
+}
+if {$eco_mode ni {func shift}} {
+  error "eco: FLOW_ECO_MODE must be func or shift, not $eco_mode"
+}
+set eco_from 5_route
+set eco_to 5_eco
+if {[info exists ::env(FLOW_ECO_FROM)]} {
+  set eco_from $::env(FLOW_ECO_FROM)
+}
+if {[info exists ::env(FLOW_ECO_TO)]} {
+  set eco_to $::env(FLOW_ECO_TO)
+}
+set input_db $::env(FLOW_OUT)/$eco_from.odb
+
+# The shift pass reads the shift constraints alone
+if {$eco_mode eq "shift"} {
+  if {[llength $::env(FLOW_SDC)] < 2} {
+    error "eco: the shift pass needs the level's shift constraints as its second SDC"
+  }
+  set ::env(FLOW_SDC) [lreverse $::env(FLOW_SDC)]
+}
 source flow/common/load.tcl
 source flow/common/report.tcl
 set clock_tree_built 1
@@ -14,6 +46,7 @@ set eco_setup_margin 0
 set eco_hold_margin 0
 set eco_slew_margin 0
 set eco_cap_margin 0
+set eco_shift_hold_margin 0
 if {[file exists flow/$level/route.tcl]} {
   source flow/$level/route.tcl
 }
@@ -32,19 +65,25 @@ if {[info exists ::env(FLOW_ECO_HOLD_MARGIN)]} {
 # nets that they change, and the extraction then replaces it on every net.
 estimate_parasitics -placement
 foreach corner $corners {
-  read_spef -corner $corner $out/5_route.spef
+  read_spef -corner $corner $out/$eco_from.spef
 }
 
 # Scan views of the functional constraints
 # Setup, slew and capacitance are judged with the scan controls held low, as
 # sign-off's functional mode does. Hold is judged with them free, as in the
 # route stage, so that the shift paths are covered as well.
+# The shift constraints leave them free and time them, so there both are
+# empty.
 set scan_ports [get_ports -quiet {scan_en scan_in*}]
 proc scan_held {} {
-  set_case_analysis 0 $::scan_ports
+  if {$::eco_mode eq "func"} {
+    set_case_analysis 0 $::scan_ports
+  }
 }
 proc scan_free {} {
-  unset_case_analysis $::scan_ports
+  if {$::eco_mode eq "func"} {
+    unset_case_analysis $::scan_ports
+  }
 }
 
 # Worst and total slack at SS and FF, and the slew and load violations
@@ -83,19 +122,30 @@ set before [eco_figures]
 eco_print "routed" $before
 set setup_worst [expr {min([dict get $before ss setup], [dict get $before ff setup])}]
 set hold_worst [expr {min([dict get $before ss hold], [dict get $before ff hold])}]
-set repair_setup [expr {$setup_worst < $eco_setup_margin}]
-set repair_hold [expr {$hold_worst < $eco_hold_margin}]
-set repair_design [expr {[dict get $before slew] + [dict get $before cap] > 0}]
+if {$eco_mode eq "func"} {
+  set repair_setup [expr {$setup_worst < $eco_setup_margin}]
+  set repair_hold [expr {$hold_worst < $eco_hold_margin}]
+  set repair_design [expr {[dict get $before slew] + [dict get $before cap] > 0}]
+} else {
+  # Setup, slew and load are the functional pass's; shift mode has a 10 ns
+  # period and the same nets
+  set eco_hold_margin $eco_shift_hold_margin
+  set repair_setup 0
+  set repair_hold [expr {$hold_worst < $eco_hold_margin}]
+  set repair_design 0
+}
+puts "eco: $eco_mode mode pass, from $eco_from to $eco_to"
 
 # Pass the routed database through when nothing needs repair
 proc pass_through {reason} {
-  stage_report 5_eco
-  set handle [open $::out/5_eco.rpt a]
-  puts $handle "\nECO: $reason, 5_route.odb copied through"
+  global out eco_from eco_to eco_mode
+  stage_report $eco_to
+  set handle [open $out/$eco_to.rpt a]
+  puts $handle "\nECO, $eco_mode mode: $reason, $eco_from.odb copied through"
   close $handle
-  file copy -force $::out/5_route.spef $::out/5_eco.spef
-  file copy -force $::out/5_route.odb $::out/5_eco.odb
-  puts "eco: $reason, 5_route.odb copied through to 5_eco.odb"
+  file copy -force $out/$eco_from.spef $out/$eco_to.spef
+  file copy -force $out/$eco_from.odb $out/$eco_to.odb
+  puts "eco: $reason, $eco_from.odb copied through to $eco_to.odb"
   exit 0
 }
 if {!($repair_setup || $repair_hold || $repair_design)} {
@@ -267,7 +317,7 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: $touched_nets nets changed, $unrouted of them still routed and now unrouted, $routed_after nets keep their wires"
-global_route -end_incremental -congestion_report_file $out/5_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $out/${eco_to}_congestion.rpt
 global_connect
 
 # Detailed route
@@ -281,12 +331,12 @@ if {[info exists route_passes]} {
 }
 set start [clock seconds]
 for {set attempt 1} {1} {incr attempt} {
-  file delete $out/5_eco_drt.log
-  set command [list detailed_route -output_drc $out/5_eco_drc.rpt -verbose 1 {*}$route_options]
-  if {![catch {tee -file $out/5_eco_drt.log $command} message]} {
+  file delete $out/${eco_to}_drt.log
+  set command [list detailed_route -output_drc $out/${eco_to}_drc.rpt -verbose 1 {*}$route_options]
+  if {![catch {tee -file $out/${eco_to}_drt.log $command} message]} {
     break
   }
-  set handle [open $out/5_eco_drt.log]
+  set handle [open $out/${eco_to}_drt.log]
   set pins [regexp -all -inline {DRT-1231\][^\n]* for (\S+) \(} [read $handle]]
   close $handle
   if {$pins eq "" || $attempt > 2} {
@@ -315,8 +365,8 @@ for {set attempt 1} {1} {incr attempt} {
   puts "eco: detailed route stopped on DRT-1231, $count more nets unrouted, routing again"
 }
 set markers 0
-if {[file exists $out/5_eco_drc.rpt]} {
-  set handle [open $out/5_eco_drc.rpt]
+if {[file exists $out/${eco_to}_drc.rpt]} {
+  set handle [open $out/${eco_to}_drc.rpt]
   set markers [regexp -all -line {^\s*violation type} [read $handle]]
   close $handle
 }
@@ -327,27 +377,27 @@ puts "eco: detailed route done in [expr {[clock seconds] - $start}] s, $markers 
 # route stage's markers, so they are left to sign-off there.
 if {$markers > 0} {
   if {![info exists route_passes]} {
-    error "eco: detailed route left $markers DRC markers, see $out/5_eco_drc.rpt"
+    error "eco: detailed route left $markers DRC markers, see $out/${eco_to}_drc.rpt"
   }
   puts "eco: $markers DRC markers left, as the level stops routing after pass [expr {$route_passes + 1}]"
 }
-check_antennas -report_file $out/5_eco_antenna.rpt
+check_antennas -report_file $out/${eco_to}_antenna.rpt
 
 # Database, then the figures on extracted parasitics
-write_db $out/5_eco.odb
+write_db $out/$eco_to.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/5_eco.spef
+write_spef $out/$eco_to.spef
 foreach corner $corners {
-  read_spef -corner $corner $out/5_eco.spef
+  read_spef -corner $corner $out/$eco_to.spef
 }
 set after [eco_figures]
 eco_print "after ECO" $after
-stage_report 5_eco
+stage_report $eco_to
 
 # Before and after table
-set handle [open $out/5_eco.rpt a]
-puts $handle "\nECO on extracted parasitics (setup with scan held, hold with scan free), ps"
+set handle [open $out/$eco_to.rpt a]
+puts $handle "\nECO, $eco_mode mode, on extracted parasitics (functional: setup with scan held, hold with scan free), ps"
 puts $handle [format "  %-16s %10s %10s" "" routed "after ECO"]
 foreach scene {ss ff} {
   foreach {key label} {setup "setup WNS" setup_tns "setup TNS" hold "hold WNS" hold_tns "hold TNS"} {
