@@ -7,7 +7,7 @@ set dbu [$block getDbUnitsPerMicron]
 set bank_srams [dict create]
 set bank_cells [dict create]
 foreach inst [$block getInsts] {
-  if {![regexp {bank\\?\[([0-9]+)} [$inst getName] -> b]} {
+  if {![regexp {^u_accum\.bank\\?\[([0-9]+)} [$inst getName] -> b]} {
     continue
   }
   set master [$inst getMaster]
@@ -40,17 +40,26 @@ proc on_grid {value origin step direction} {
   return [expr {$origin + $steps * $step}]
 }
 
-# Each bank's logic goes in one fence of three boxes: the middle half of the channel between
-# its SRAMs, which faces their pins and runs from the band to the strip, and two strips of
-# whole rows under and over the pair for what the channel leaves, shared evenly. The band
-# above the lanes is the fullest region of the top, so the channel and the strip take what
-# they can. A box over the whole channel drew nearly the whole bank into it, at 54% of the
-# channel before the tree, so half of its width is left to the hold buffers of the SRAM pins.
-# Separate fences under and over the pair stopped the global placer (GPL-0301), and a box
-# over the channel's middle third stopped the legalizer (DPL-0017). The fences are inclusive,
-# so the hold and repair buffers that join no group can still be placed beside the registers
-# that they serve.
-set bank_depth 0
+# Each bank's registers go in two fences along its data flow, one box each
+# The registers that face the SRAMs stand in the channel between them: the port registers
+# that drive the macros' inputs, the read register that takes their outputs, the last-write
+# register, which loads from the port data, and the write queue, which feeds the port data.
+# The A stage (operands, forward select, saturating add and result) and the point pipeline
+# ahead of it stand in whole rows under the pair, on the band's side, where the points arrive.
+# One fence of the channel's middle half and rows under and over the pair drew 84% of each
+# bank's registers into the channel, which then read 61 to 68% after the tree against its
+# limit of 55%, and the routes through it cost the add 300 ps at global route. The channel box
+# is its middle half, so that the hold buffers of the SRAM pins can stand beside the pins. A
+# third fence over the pair, for the queue, took two rows from the readout's fences in the
+# strip, whose output fence then overlapped its neighbour. The fences are inclusive, so the
+# hold and repair buffers that join no group can still be placed beside the registers that
+# they serve.
+set bank_groups {
+  channel {^(port_|read_|readout_pending|last_data|queue_|u_port_gate|u_read_gate|u_last_gate|u_queue_gate)}
+  under {}
+}
+set depth_under 0
+set gpl_fence_fixed [expr {94.0 * $dbu * $dbu}]
 dict for {b srams} $bank_srams {
   set left [lindex $srams 0]
   set right [lindex $srams 1]
@@ -61,35 +70,57 @@ dict for {b srams} $bank_srams {
   set pair_right [on_grid [[$right getBBox] xMax] [$core xMin] $site_width down]
   set pair_bottom [[$left getBBox] yMin]
   set pair_top [[$left getBBox] yMax]
-  set insts [dict get $bank_cells $b]
 
-  # Channel box
-  set quarter [expr {([[$right getBBox] xMin] - [[$left getBBox] xMax]) / 4}]
-  set channel_left [on_grid [expr {[[$left getBBox] xMax] + $quarter}] [$core xMin] $site_width up]
-  set channel_right [on_grid [expr {[[$right getBBox] xMin] - $quarter}] [$core xMin] $site_width down]
-  set channel_bottom [on_grid $pair_bottom [$core yMin] $row_height up]
-  set channel_top [on_grid $pair_top [$core yMin] $row_height down]
-  set channel_area [expr {double($channel_right - $channel_left) * ($channel_top - $channel_bottom)}]
-
-  # Boxes under and over the pair
-  set rest_area [expr {max(0.0, [cell_area $insts] - $place_density * $channel_area)}]
-  set depth [expr {$rest_area / 2 / $place_density / ($pair_right - $pair_left)}]
-  set depth [expr {$row_height * max(1, int(ceil($depth / $row_height)))}]
-  set under_top [on_grid [expr {$pair_bottom - round($macro_halo_y * $dbu)}] [$core yMin] $row_height down]
-  set over_bottom [on_grid [expr {$pair_top + round($macro_halo_y * $dbu)}] [$core yMin] $row_height up]
-  set bank_depth [expr {max($bank_depth, $depth)}]
-
-  set region [odb::dbRegion_create $block "bank${b}_logic"]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region $channel_left $channel_bottom $channel_right $channel_top
-  odb::dbBox_create $region $pair_left [expr {$under_top - $depth}] $pair_right $under_top
-  odb::dbBox_create $region $pair_left $over_bottom $pair_right [expr {$over_bottom + $depth}]
-  set group [odb::dbGroup_create $region "bank${b}_logic"]
-  foreach inst $insts {
-    $group addInst $inst
+  # Sort the bank's cells by the register or gate that they belong to
+  set members [dict create channel {} under {}]
+  foreach inst [dict get $bank_cells $b] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![regexp {\.u_bank\.(.*)$} $name -> local]} {
+      error "place: bank cell [$inst getName] outside u_bank"
+    }
+    foreach {where pattern} $bank_groups {
+      if {$pattern eq "" || [regexp $pattern $local]} {
+        dict lappend members $where $inst
+        break
+      }
+    }
   }
-  puts [format "place: bank %s, %d cells, %.0f um2, in the channel and %.2f um under and over the pair" \
-    $b [llength $insts] [expr {[cell_area $insts] / $dbu / $dbu}] [expr {double($depth) / $dbu}]]
+
+  # Channel box: the middle half between the SRAMs
+  set quarter [expr {([[$right getBBox] xMin] - [[$left getBBox] xMax]) / 4}]
+  set channel_box [list \
+    [on_grid [expr {[[$left getBBox] xMax] + $quarter}] [$core xMin] $site_width up] \
+    [on_grid $pair_bottom [$core yMin] $row_height up] \
+    [on_grid [expr {[[$right getBBox] xMin] - $quarter}] [$core xMin] $site_width down] \
+    [on_grid $pair_top [$core yMin] $row_height down]]
+
+  # A box of whole rows under the pair, deep enough to hold its registers at the placement
+  # density. The global placer counts 93.7 um2 of fixed cells into every fence of this
+  # floorplan, whatever its place (GPL-0017), and stops when the rest is full (GPL-0301), so
+  # the box gets that much more room.
+  set area [cell_area [dict get $members under]]
+  set depth [expr {($area / $place_density + $gpl_fence_fixed) / ($pair_right - $pair_left)}]
+  set depth [expr {$row_height * max(1, int(ceil($depth / $row_height)))}]
+  set depth_under [expr {max($depth_under, $depth)}]
+  set top [on_grid [expr {$pair_bottom - round($macro_halo_y * $dbu)}] [$core yMin] $row_height down]
+  set box_under [list $pair_left [expr {$top - $depth}] $pair_right $top]
+  set box_channel $channel_box
+
+  set report {}
+  foreach where {channel under} {
+    set insts [dict get $members $where]
+    set region [odb::dbRegion_create $block "bank${b}_$where"]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}[set box_$where]
+    set group [odb::dbGroup_create $region "bank${b}_$where"]
+    foreach inst $insts {
+      $group addInst $inst
+    }
+    lassign [set box_$where] x0 y0 x1 y1
+    lappend report [format "%s %d cells %.0f um2 at %.0f%%" $where [llength $insts] \
+      [expr {[cell_area $insts] / $dbu / $dbu}] [expr {100 * [cell_area $insts] / (double($x1 - $x0) * ($y1 - $y0))}]]
+  }
+  puts "place: bank $b, [join $report {, }]"
 }
 
 # Readout stages along the data flow
@@ -120,10 +151,10 @@ foreach inst [$block getInsts] {
 set halo_y [expr {round($macro_halo_y * $dbu)}]
 # Keep the top three rows of the strip free for the port buffers of the north pins, which
 # the detailed placer cannot put inside a fence that they do not belong to.
-set strip [list [on_grid [expr {$sram_top + $halo_y + $bank_depth}] [$core yMin] $row_height up] \
+set strip [list [on_grid [expr {$sram_top + $halo_y}] [$core yMin] $row_height up] \
   [on_grid [expr {[$core yMax] - 3 * $row_height}] [$core yMin] $row_height down]]
 set band [list [on_grid [expr {$lane_top + $halo_y}] [$core yMin] $row_height up] \
-  [on_grid [expr {$sram_bottom - $halo_y - $bank_depth}] [$core yMin] $row_height down]]
+  [on_grid [expr {$sram_bottom - $halo_y - $depth_under}] [$core yMin] $row_height down]]
 set die_middle [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
 
 set readout_stages [list \
@@ -133,9 +164,9 @@ set readout_stages [list \
   {collect_pair\[3\]\.} strip 150 12 \
   {collect_side\[0\]\.} strip -75 12 \
   {collect_side\[1\]\.} strip 75 12 \
-  {(entry\[|(write|read)_select|fifo_count|outstanding|(out|last)_index|length|read_slot|active|dma_)} strip 20 60 \
-  {request_side\[0\]\.} band -100 10 \
-  {request_side\[1\]\.} band 100 10]
+  {(entry\[|(write|read)_select|fifo_count|outstanding|(out|last)_index|length|read_slot|active|dma_)} strip 10 60 \
+  {request_side\[0\]\.} band -100 20 \
+  {request_side\[1\]\.} band 100 20]
 set stage_insts [dict create]
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
@@ -150,13 +181,26 @@ foreach inst [$block getInsts] {
   }
 }
 set stage 0
+set stage_boxes {}
 foreach {pattern where offset width} $readout_stages {
   if {![dict exists $stage_insts $pattern]} {
     error "place: no readout cells match $pattern"
   }
   lassign [set $where] bottom top
+  # Widen a fence that cannot hold its cells at the placement density besides the fixed area
+  # that the global placer counts into every fence
+  set need [expr {([cell_area [dict get $stage_insts $pattern]] / $place_density + $gpl_fence_fixed) / ($top - $bottom) / $dbu}]
+  set width [expr {max($width, ceil($need))}]
   set left [on_grid [expr {round(($die_middle + $offset - $width / 2.0) * $dbu)}] [$core xMin] $site_width up]
   set right [on_grid [expr {round(($die_middle + $offset + $width / 2.0) * $dbu)}] [$core xMin] $site_width down]
+  # Fences that overlap stop the legalizer (DPL-0017), so stop here instead
+  foreach {name box} $stage_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$left < $x1 && $x0 < $right && $bottom < $y1 && $y0 < $top} {
+      error "place: readout fence $pattern overlaps that of $name"
+    }
+  }
+  lappend stage_boxes $pattern [list $left $bottom $right $top]
   set region [odb::dbRegion_create $block "readout_stage_$stage"]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region $left $bottom $right $top
