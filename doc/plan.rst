@@ -566,7 +566,11 @@ registers, and each bank unit's point pipeline, adders, queue and forward
 logic under its pair). Above the band, each bank's SRAM pair stands over the
 lane column of the same number, its two macros facing each other (MY and R0)
 across a 12 um channel. The channel holds only the registers that face the
-macros and their hold buffers, at about 40% density. Rows under 14 um beside
+macros and their hold buffers, at about 40% density: the port registers that
+drive the macros, the read register that takes their outputs, the last-write
+register and the write queue, which load from and feed the port data. The
+placement fences them into the channel's middle half, and the rest of each
+bank unit's registers into whole rows of the band under its pair. Rows under 14 um beside
 a macro get no taps from the kit's tap script, so the flow's own script
 places taps there. A strip along the north edge holds the readout collection
 and the DMA and pulse programmer pins at the centre, with ``core_clk`` and
@@ -864,32 +868,50 @@ shift mode fell from 537.3 ps to 436.0 ps.
 A 25 fF SRAM clock pin on a shared leaf would slow that leaf by 12 to 32 ps,
 so each pair's leaf is added to the register tree after the tree is built.
 
-As built, the top's core clock has three trees below one root buffer. The
-cells from the clock ports to the test clock muxes are first resized to the
-largest SLVT cell of their family, because every sink shares that path and
-the derates turn its length into skew. The register tree is built by the
-tree builder for the top's ungated registers. The 139 clock gates, upsized to
-ICGx4, get a tree of their own, and each gate's branch is built below it.
-The lanes get a trunk of three buffers, and a lane's registers are clocked
-the lane's own insertion after its pin. Each SRAM pair's leaf buffer hangs
-on a register-tree net above the leaves, never on a leaf, because the pair
-would otherwise be that leaf's latest sink and leave its registers early.
-The hclk tree is built the same way, its gates' branches included.
+As built, the cells from the clock ports to the test clock muxes are first
+resized to the largest SLVT cell of their family, because every sink shares
+that path and the derates turn its length into skew. The tree builder then
+builds the register tree for the top's ungated registers and each clock
+gate's own tree, with SLVT buffers. The lanes get a trunk of their own from
+the root buffer: one buffer in the middle of the band above them, one over
+each half and one at each lane pin, and a lane's registers are clocked the
+lane's own insertion after its pin. A leaf whose registers spread over more
+than 40 um, or stand far from its driver, is split into clusters about
+30 um across, each on a leaf beside its registers, because such leaves saw
+up to 131 ps of clock slew at TT.
+
+The clock gates are put in clusters of about ten by place, and each cluster
+and each SRAM pair gets a leaf of its own. Every such leaf is driven by a
+feed buffer that hangs on a net of the register tree above the leaves, never
+on a leaf, chosen so that the leaf's sinks arrive about 10 ps ahead of the
+registers' mean. On one tree of their own the gates stood seven buffers
+below the root and the gated registers came 166 ps after the others, and a
+pair hung on a register leaf would be that leaf's latest sink and leave its
+registers early. The hclk tree is built the same way.
 
 The trees are then balanced in shift mode, where ``scan_clk`` reaches both
-trees. Every buffer and gate is delayed by what all the sinks below it lack
-against the core tree's latest sink, less what the nodes above it already
-add, with BUFx2 cells at 21 to 30 ps each at SS. Registers that share a net
-with a buffer or gate are delayed as a group of their own. A lack smaller
-than one BUFx2 is taken up by stepping the node down to a smaller drive, no
-smaller than BUFx6f so that the leaves keep their slew. The hclk tree is
-brought to the same target, so that shift-mode hold between the two trees
-needs few buffers. A delay buffer cannot make a leaf earlier, so one late
-branch (``u_accum.u_readout.entry[7]``, about 95 ps after the mean) still
-sets the target for every sink. Inside the lane, the 13 capture flops have a
-leaf of their own straight on the capture clock mux. The pulse programmer
-and DMA engine are balanced to the measured mean insertion, which the
-integration notes give, and the port registers stay at that mean.
+trees, to one target, the core tree's latest sink before the balance. Every
+buffer and gate is delayed by what all the sinks below it lack against the
+target, less what the nodes above it already add, by a chain of delay cells
+at its input that covers at most three quarters of a large lack in one
+round. A lack smaller than one delay cell is carried down to the nodes
+below. Registers that share a net with a buffer or gate, or stand ahead of
+the latest sink on their net, form a group that first gets a leaf of its
+own. Smaller drives in place of delay cells added more than meant, and each
+overshoot raised the target for the whole tree, so none are used. The hclk
+tree is brought to the same target, so that shift-mode hold between the two
+trees needs few buffers. Inside the lane, the 13 capture flops have a leaf
+of their own straight on the capture clock mux. The pulse programmer and DMA
+engine are balanced to the measured mean insertion, which the integration
+notes give, and the port registers stay at that mean.
+
+After the balance the scan chains are reordered leaf by leaf, hold is
+repaired in shift mode, each lane's ``scan_mode`` pin gets a buffer beside
+it before ``scan_mode`` is repaired for slew, and setup and hold are
+repaired in the functional mode. The SRAMs' input pins take 30 ps of hold
+uncertainty in that repair in place of 8, for their routes on M4, which
+took up to 16 ps of hold back from the placement's estimate. A last hold
+repair in shift mode covers the port inputs with their sign-off delays.
 
 In shift mode, ``scan_en`` is timed from the mean ``scan_clk`` arrival. The
 clock stage repairs its hold against the mean at FF, the earliest of the
@@ -1133,24 +1155,41 @@ with ``make lane-STAGE`` or ``make top-STAGE``.
 ECO stage
 ~~~~~~~~~
 
-The ECO stage reads the routed database with the route stage's extracted
-parasitics at every corner and times it at SS and FF. Setup, slew and
-capacitance are judged with the scan controls held low, as in sign-off's
-functional mode. Hold is judged with them free, so that the shift paths
-inside each clock tree are covered too. The margins are set in the level's
-own ECO settings, and both levels repair to zero slack.
+The ECO stage runs two passes on the routed database, each in an openroad
+session of its own, because OpenSTA cannot replace one mode's port delays by
+another's in one session: a trial that read the shift constraints after the
+functional ones stopped with a segmentation fault on an input delay whose
+reference pin had been dropped.
 
-When nothing is under its margin, the stage copies 5_route.odb to
-5_eco.odb, which takes two to three minutes on the lane, and says so in its
-log. Otherwise it runs one round of the steps below.
+#. The functional pass reads 5_route.odb with the route stage's extracted
+   parasitics at every corner and times it at SS and FF. Setup, slew and
+   capacitance are judged with the scan controls held low, as in sign-off's
+   functional mode. Hold is judged with them free, so that the shift paths
+   inside each clock tree are covered too. It writes 5_eco_func.odb.
+#. The shift pass reads 5_eco_func.odb with the shift constraints alone and
+   repairs hold in shift mode, where ``scan_clk`` clocks both sides of the
+   paths between clock domains, which the functional constraints leave to
+   their synchronizers. It writes 5_eco.odb.
+
+The margins are set in the level's own ECO settings. Both levels repair
+setup and functional hold to zero slack. The lane keeps 12 ps of shift-mode
+hold, because sign-off read a Gray pointer bit into its synchronizer at
++2.6 ps at FF in shift mode (run lane-route-sixth), and flat timing reads
+hold inside a partition 4 to 6 ps worse than the partition alone. The top
+repairs shift-mode hold in its clock stage and to zero slack here.
+
+When nothing is under its margins, a pass copies its input database and
+parasitics through, which takes two to three minutes on the lane, and says
+so in its log. Otherwise it runs one round of the steps below.
 
 #. Record every cell's master and location and every net's pins.
 #. Start incremental global routing with the route stage's layer settings.
-#. Repair slew and capacitance with the scan controls free, since repair
-   skips a net under case analysis and the scan enable's tree would keep
-   its slew misses, then setup, then hold.
+#. Functional pass: repair slew and capacitance with the scan controls free,
+   since repair skips a net under case analysis and the scan enable's tree
+   would keep its slew misses, then setup, then hold. Shift pass: repair
+   hold.
 #. Legalize the new and resized cells with every other cell locked. When
-   the repairs changed no cell, copy the routed database through instead.
+   the repairs changed no cell, copy the input database through instead.
 #. Remove the wires of every net whose pins changed or moved, then end
    incremental global routing, which gives those nets new guides.
 #. Route in detail. If the router stops with DRT-1231 (a pin without an
@@ -1159,18 +1198,16 @@ log. Otherwise it runs one round of the steps below.
    guides are kept.
 #. Fail if the router leaves any marker, unless the level stops its routing
    after a set number of passes.
-#. Write the database, extract it and time it again.
+#. Write the database, extract it and time it again in the pass's mode.
 
 Note that the router passes over the whole level however small the change,
 so a round with a few hold buffers costs about as much as the route stage's
 own detailed routing.
 
-Its report, 5_eco.rpt, ends with the slack at SS and FF before and after
-the round, the slew and capacitance counts, the cells added, resized, moved
-and removed, the nets changed and the router's markers. The shift mode's
-own clocking (``scan_clk`` through the clock muxes) is not timed in this
-stage, because the shift constraints cannot be read into the same session
-as the functional ones. Sign-off times it.
+Each pass writes its report (5_eco_func.rpt, 5_eco.rpt), which ends with
+the slack at SS and FF before and after the round in its mode, the slew and
+capacitance counts, the cells added, resized, moved and removed, the nets
+changed and the router's markers.
 
 What makes a stage run again
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

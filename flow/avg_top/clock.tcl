@@ -108,6 +108,8 @@ set root [$block findInst clkbuf_0_[$core_net getName]]
 if {$root eq "NULL"} {
   error "clock: no root buffer on [$core_net getName]"
 }
+
+# Clock buffers on nets of their own, and the nets' drivers
 proc clock_buffer {name master x y} {
   set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
   set net [odb::dbNet_create $::block ${name}_net]
@@ -130,11 +132,7 @@ proc driver_iterm {net} {
 }
 set root_net [output_net $root]
 
-# Lane trunk
-# The lanes' own trees are about 130 ps deep, so their pins are clocked that
-# much ahead of the top's registers. They get a trunk of their own from the
-# root buffer: a buffer in the middle of the band above them, one over each
-# half and one at each lane pin.
+# Mean of some places
 proc mean_place {places} {
   set x 0.0
   set y 0.0
@@ -144,6 +142,38 @@ proc mean_place {places} {
   }
   return [list [expr {$x / [llength $places]}] [expr {$y / [llength $places]}]]
 }
+
+# Lane trunk
+# The lanes' own trees are about 130 ps deep, so their pins are clocked that
+# much ahead of the top's registers. They get a trunk of their own from the
+# root buffer: a buffer in the middle of the band above them, one over each
+# half and one at each lane pin.
+set lane_places {}
+foreach iterm $lane_pins {
+  regexp {lane\\?\[([0-9]+)} [[$iterm getInst] getName] -> k
+  lassign [$iterm getAvgXY] ok x y
+  dict set lane_places $k [list $x $y $iterm]
+}
+lassign [mean_place [dict values $lane_places]] x y
+set trunk [clock_buffer clkbuf_lane_trunk BUFx12_ASAP7_75t_SL $x $y]
+[$trunk findITerm A] connect $root_net
+foreach half {0 1} {
+  set places {}
+  for {set k [expr {4 * $half}]} {$k < 4 * $half + 4} {incr k} {
+    lappend places [dict get $lane_places $k]
+  }
+  lassign [mean_place $places] x y
+  set branch [clock_buffer clkbuf_lane_half$half BUFx12_ASAP7_75t_SL $x $y]
+  [$branch findITerm A] connect [output_net $trunk]
+  foreach place $places {
+    lassign $place x y iterm
+    regexp {lane\\?\[([0-9]+)} [[$iterm getInst] getName] -> k
+    set leaf [clock_buffer clkbuf_lane$k BUFx12_ASAP7_75t_SL $x $y]
+    [$leaf findITerm A] connect [output_net $branch]
+    $iterm connect [output_net $leaf]
+  }
+}
+detailed_placement
 
 # Pins in clusters by place: k-means from seeds spread along x, as a dict of
 # cluster number to pins
@@ -175,38 +205,20 @@ proc place_clusters {iterms count} {
   }
   return $clusters
 }
-set lane_places {}
-foreach iterm $lane_pins {
-  regexp {lane\\?\[([0-9]+)} [[$iterm getInst] getName] -> k
-  lassign [$iterm getAvgXY] ok x y
-  dict set lane_places $k [list $x $y $iterm]
-}
-lassign [mean_place [dict values $lane_places]] x y
-set trunk [clock_buffer clkbuf_lane_trunk BUFx12_ASAP7_75t_SL $x $y]
-[$trunk findITerm A] connect $root_net
-foreach half {0 1} {
-  set places {}
-  for {set k [expr {4 * $half}]} {$k < 4 * $half + 4} {incr k} {
-    lappend places [dict get $lane_places $k]
-  }
-  lassign [mean_place $places] x y
-  set branch [clock_buffer clkbuf_lane_half$half BUFx12_ASAP7_75t_SL $x $y]
-  [$branch findITerm A] connect [output_net $trunk]
-  foreach place $places {
-    lassign $place x y iterm
-    regexp {lane\\?\[([0-9]+)} [[$iterm getInst] getName] -> k
-    set leaf [clock_buffer clkbuf_lane$k BUFx12_ASAP7_75t_SL $x $y]
-    [$leaf findITerm A] connect [output_net $branch]
-    $iterm connect [output_net $leaf]
-  }
-}
-detailed_placement
 
-# Split the leaves that spread over more than 50 um
+# Half perimeter of the box around some places, in microns
+proc place_span {places} {
+  set xs [lmap place $places {lindex $place 0}]
+  set ys [lmap place $places {lindex $place 1}]
+  return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::dbu)}]
+}
+
+# Split the leaves that spread over more than 40 um
 # The tree builder gave some gated nets and a few register leaves sinks up to
-# 150 um apart, whose clock pins saw up to 131 ps of slew at TT. Each such
-# leaf's registers are put in clusters about 40 um across, each on a leaf of
-# its own.
+# 150 um apart or far from their driver, and their clock pins saw up to
+# 131 ps of slew at TT, and leaves up to 50 um across still 62 ps. Each such
+# leaf's registers are put in clusters about 30 um across, each on a leaf of
+# its own beside them.
 set split 0
 set nets [concat [list $core_net $hclk_net] [lmap iterm $gate_pins {[[$iterm getInst] findITerm GCLK] getNet}]]
 while {[llength $nets]} {
@@ -226,16 +238,14 @@ while {[llength $nets]} {
       lappend registers $iterm
     }
   }
-  if {[llength $registers] < 2} {
+  if {![llength $registers]} {
     continue
   }
-  set xs [lmap iterm $registers {lindex [$iterm getAvgXY] 1}]
-  set ys [lmap iterm $registers {lindex [$iterm getAvgXY] 2}]
-  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
-  if {$span <= 50} {
+  set places [lmap iterm $registers {lrange [$iterm getAvgXY] 1 2}]
+  if {[place_span [concat $places [list [lrange [[driver_iterm $net] getAvgXY] 1 2]]]] <= 40} {
     continue
   }
-  dict for {k members} [place_clusters $registers [expr {int(ceil($span / 40.0))}]] {
+  dict for {k members} [place_clusters $registers [expr {max(1, int(ceil([place_span $places] / 30.0)))}]] {
     lassign [mean_place [lmap iterm $members {lrange [$iterm getAvgXY] 1 2}]] x y
     set buffer [clock_buffer clkbuf_split$split BUFx8_ASAP7_75t_SL $x $y]
     [$buffer findITerm A] connect $net
@@ -317,8 +327,8 @@ proc tree_taps {start} {
 # The tap that best gives the goal at a point, with the delay that the
 # branch adds and about 0.5 ps a micron of wire to the tap's nearest pin, and
 # that pin's place. A tap takes at most three branches. Taps within 40 um
-# alone, as first written, left a gate cluster 100 ps late where a tap
-# farther up the tree was free.
+# alone, as first written, left a gate cluster 104 ps after the goal and
+# the whole tree's target 49 ps later.
 proc best_tap {x y goal delay} {
   set best ""
   set best_error 0
@@ -373,7 +383,7 @@ proc sinks_below {net} {
 # A feed buffer that drives a branch's leaf from its tap
 # The feed stands beside the tap and drives the long wire to the leaf, which
 # stands beside its sinks. From a leaf at the tap, an SRAM pair's clock pins
-# saw up to 111 ps of slew at TT.
+# saw up to 260 ps of slew at TT.
 proc feed_buffer {leaf} {
   lassign [[$leaf getInst] getLocation] x y
   set feed [clock_buffer clkbuf_feed_[[$leaf getInst] getName] BUFx12_ASAP7_75t_SL $x $y]
@@ -393,12 +403,12 @@ dict for {bank pins} $sram_pins {
 }
 
 # Clock gates in clusters of about ten, each cluster on a leaf of its own
-# Two thirds of the top's registers are gated. On a tree of their own the
-# gates stood five buffers below the root, and the gated registers came
+# About 70% of the top's registers are gated. On a tree of their own the
+# gates stood seven buffers below the root, and the gated registers came
 # 166 ps after the others.
 set clusters [place_clusters $gate_pins [expr {max(1, round([llength $gate_pins] / 10.0))}]]
 dict for {k members} $clusters {
-  lassign [mean_place [lmap iterm $members {[$iterm getInst] getLocation}]] x y
+  lassign [mean_place [lmap iterm $members {lrange [$iterm getAvgXY] 1 2}]] x y
   set buffer [clock_buffer clkbuf_gates$k BUFx12_ASAP7_75t_SL $x $y]
   foreach iterm $members {
     $iterm connect [output_net $buffer]
@@ -510,7 +520,7 @@ proc clock_sinks {} {
 }
 
 # Delay cells for the balance, with their delay at SS in ps, first as
-# estimated on the high side and then as measured
+# estimated and then as measured
 set tolerance 4.0
 set delay_cells [dict create BUFx2_ASAP7_75t_SL 18.0 BUFx2_ASAP7_75t_L 24.0 BUFx2_ASAP7_75t_R 32.0]
 set delay_buffers [dict create]
@@ -661,17 +671,17 @@ estimate_parasitics -placement
 # Here scan_clk clocks both trees, and the paths between the hclk and the core
 # registers, which the functional mode leaves to their synchronizers, must
 # hold. The other ports are set aside for this repair alone, because their
-# delays are still counted from the ideal edge, and the functional repair
-# covers them.
+# delays are still counted from the ideal edge. The functional repair and the
+# last shift repair below cover them.
 set other_inputs [get_ports [lsearch -all -inline -not -exact [lmap port [all_inputs] {get_full_name $port}] scan_en]]
 set_false_path -hold -from $other_inputs
 set_false_path -hold -to [all_outputs]
 
 # Time scan_en from the register nearest the mean shift clock arrival
 # Only shift mode times scan_en. A reference pin gives each corner its own
-# mean, as sign-off counts it. One number cannot: the fast corner's mean
-# launched scan_en about 200 ps early at SS, and the repair then buffered
-# thousands of SE pins that sign-off never saw fail.
+# mean, as sign-off counts it. One number cannot: the fast corner's mean of
+# 340 ps launched scan_en 154 ps ahead of the slow corner's mean, and the
+# repair started from -160 ps on SE pins at SS.
 unset_input_delay -clock scan_clk [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival scan_clk] -min 0 [get_ports scan_en]
 repair_timing -hold -hold_margin 10
@@ -723,11 +733,30 @@ set_case_analysis 0 [get_ports scan_mode]
 estimate_parasitics -placement
 
 # Repair setup at SS, then hold at every corner
-# The SRAMs' input pins get 50 ps of hold margin for the routes to their pins
-# on M4, which took up to 16 ps of hold back from the placement's estimate.
+# The SRAMs' input pins get 30 ps of hold uncertainty in place of 8 for the
+# routes to their pins on M4, which took up to 16 ps of hold back from the
+# placement's estimate. 50 ps, as first set, added hold buffers in the
+# channels, which must stay under 55% density.
 repair_timing -setup -setup_margin 0 -repair_tns 100
 set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x64" *] -filter "is_clock"]
-set_clock_uncertainty -hold 50 $sram_clock_pins
+set_clock_uncertainty -hold 30 $sram_clock_pins
 repair_timing -hold -hold_margin 10
 unset_clock_uncertainty -hold $sram_clock_pins
+detailed_placement
+
+# Repair hold in shift mode again, on the ports too
+# The functional repairs move the registers' arrivals against the shift mean,
+# and a pulse programmer input then missed shift hold by 2 ps at FF. Each
+# shift input gets its sign-off delay from the register nearest the mean as
+# an added delay, since the functional delays with their reference pins
+# cannot be replaced. With scan_mode low again, neither clock's delays reach
+# a register of the other mode.
+estimate_parasitics -placement
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 0 [get_ports rx_fclk*]
+set shift_inputs [get_ports {scan_in* pp_* dma_ready hresetn hsel haddr* htrans* hwrite hsize* hburst* hprot* hmastlock hready hwdata*}]
+set_input_delay -add_delay {*}[at_mean_arrival scan_clk] -min 0 $shift_inputs
+repair_timing -hold -hold_margin 10
+set_case_analysis 0 [get_ports scan_mode]
+unset_case_analysis [get_ports rx_fclk*]
 detailed_placement
