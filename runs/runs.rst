@@ -179,3 +179,13 @@ without macros, as OpenROAD reports it after the stage.
      - not run
      - not measured (45,799 cells)
      - `Top placement, third pass <top-place-third.rst>`_
+   * - lane-route-seventh
+     - avg_lane
+     - ECO in both modes, GDS, whole sign-off, SIGNOFF PASS
+     - +1.5 (sign-off)
+     - 0 (sign-off)
+     - +11.8 (sign-off)
+     - 0
+     - 0 (router), DRC passed
+     - 3,484.5 (sign-off)
+     - `Lane route, seventh pass <lane-route-seventh.rst>`_
