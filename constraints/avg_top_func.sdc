@@ -105,12 +105,14 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_fclk*]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_fclk*]
 
-# Drop the lanes' chain outputs
+# Bound the lanes' chain outputs
 # Each lane's chain ends on a register that rx_fclk clocks in functional use, and the lane views time
 # scan_out, their only output against rx_fclk, from it. The pin reaches only the next register of the chain
-# on the top, through its scan input, which the low scan_en deselects in this mode. Shift mode times the
-# link with scan_clk at both ends. Left in, the flow gave each link 6 to 9 hold buffers.
-set_false_path -from [get_clocks rx_fclk*] -to [get_clocks core_clk]
+# on the top, through its scan input, which the low scan_en deselects in this mode. Bound the crossing to
+# one period, as the other crossings, and drop hold, which the flow otherwise mended with 6 to 9 buffers a
+# link. A false path left these scan inputs without any bound in this mode.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks rx_fclk*] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks rx_fclk*] -to [get_clocks core_clk]
 
 # Bound the stitched chain outputs
 # scan_out carries no function while scan_en is low, so it gets no budget here. Bound each output to one
