@@ -189,3 +189,13 @@ without macros, as OpenROAD reports it after the stage.
      - 0 (router), DRC passed
      - 3,484.5 (sign-off)
      - `Lane route, seventh pass <lane-route-seventh.rst>`_
+   * - top-route-third
+     - avg_top
+     - GDS from the routed database (no ECO), whole sign-off run, SIGNOFF FAIL
+     - -35.4 (tree), -46.4 (global route), -44.0 (routed)
+     - -1,261 (routed)
+     - +0.6 (FF, routed)
+     - 0 (global route)
+     - 0 (router)
+     - not measured (46,865 cells)
+     - `Top route, third pass <top-route-third.rst>`_

@@ -8,49 +8,55 @@ into four result slots held in sixteen 256 x 64 SRAMs, which stream out to a
 DMA engine. It is built in ASAP7 at a 1.125 GHz core clock as eight copies of
 a hardened lane partition (`avg_lane`) under a top level (`avg_top`).
 
-![Placed top level](runs/top-place-third/avg_top_place.png)
+![Routed top level](runs/top-route-third/avg_top_final.png)
 
-**Status: not signed off.** The lane is signed off: its sixth pass, on the
-58% outline and with its ECO, gave SIGNOFF PASS in both modes at SS, TT and
-FF (run lane-route-sixth). The top has been rebuilt on a new floorplan and
-power grid, with the readout's new RTL, through placement and its clock
-trees (run top-place-third). It has not been routed or signed off since,
-so its misses in signoff/pending keep their figures from its last whole
-run, top-route-second. RTL freeze is declared at commit a98b841 (see the
-plan's section on RTL freeze), and the readout's restructure after it
-rests on the setup report of run top-route-second.
+**Status: not signed off.** The lane is signed off: its seventh pass, on the
+58% outline and with its ECO in both modes, gave SIGNOFF PASS in both modes
+at SS, TT and FF (run lane-route-seventh). The top was placed on new bank
+fences, given its clock trees, routed to no router marker and written to
+GDS (run top-route-third). Its whole sign-off run on that data failed on
+setup (-44.0 ps at SS in a bank's saturating add, and -4.4 ps on
+`dma_valid`), 5 slew misses, three unbuffered `scan_out` ports and 112
+n-wells without a tap in the row of converter port buffers, while 14 of the
+misses listed after the last whole run (top-route-second) no longer occur.
+That run was made in a second checkout against the lane's views from before
+its seventh pass's ECO (they differ by less than 0.3 ps), outside make's
+stage hashes for its final stage, and without the ECO stage, so it is a
+measurement of the design's state, not its sign-off. RTL freeze is declared
+at commit a98b841 (see the plan's section on RTL freeze), and the readout's
+restructure after it rests on the setup report of run top-route-second.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained throughput | 1000 points per kilocycle | 1000 | bench, workload run |
-| Bench runs | 12 pass | 12 pass on RTL; the lane's gate-level runs pass; the top's failed rx_late_stop from random power-up states in run top-route-second, which the rx reset synchronizer now addresses, not yet run again at the top (open) | bench, lane-route-sixth, top-route-second |
+| Bench runs | 12 pass | 12 pass on RTL; the gate-level runs pass at both levels, rx_late_stop at the top included | bench, lane-route-seventh, top-route-third |
 | Coverage, lines and branches | 90%, 90% | 99.75%, 99.49% | bench |
 | Mutants caught, top (all, control) | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (the survivor cannot change a port, see the plan) | bench |
 | Mutants caught, lane's own draw | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | lane-route-fourth |
 | Accumulate loop model | no error | no error, 4,680,312 states | `make model` |
-| Lane cells, LANE_TAPS = 5 | about 24,000 | 24,691 synthesized, 25,185 routed | lane-route-sixth |
-| Top's own cells | 40,000 | 39,316 synthesized, 45,799 after the clock trees | top-place-third |
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks (setup +1.5 ps at SS, hold +2.6 ps at FF, 14.73 mW) | lane-route-sixth |
-| Top setup and hold, sign-off | no negative slack | setup -95.6 ps at SS; hold -6.1 ps at FF in func mode and -206.4 ps at SS in shift mode (open) | top-route-second |
-| Top slew, sign-off | Liberty's limits | 89 pins over at SS, worst 1.802 ns on the unbuffered scan_mode (open) | top-route-second |
-| Top router markers | 0 | 1,792 after two passes, routing stopped there (open) | top-route-second |
+| Lane cells, LANE_TAPS = 5 | about 24,000 | 24,691 synthesized, 25,188 routed | lane-route-seventh |
+| Top's own cells | 40,000 | 39,316 synthesized, 46,077 after the clock trees, 46,865 routed | top-route-third |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (setup +1.5 ps at SS, hold +11.8 ps at FF, 14.73 mW) | lane-route-seventh |
+| Top setup and hold, sign-off | no negative slack | setup -44.0 ps at SS (73 endpoints, a bank's saturating add) and -4.4 ps on `dma_valid`; hold +0.6 ps in both modes (open) | top-route-third |
+| Top slew, sign-off | Liberty's limits | 5 pins over at SS, worst 0.375 ns against 0.32 ns (open) | top-route-third |
+| Top router markers | 0 | 0, after seven passes (1 h 42 min on 14 threads) | top-route-third |
 | Lane capture flops to rx registers' mean | 44.4 ps | 42.6 ps | lane-route-fifth |
-| Lane DRC, LVS, power, IR drop | pass | pass (14.73 mW) | lane-route-sixth |
-| Lane core_clk insertion | 190 ps | 125.4 ps mean at SS | lane-route-sixth |
-| Lane utilization | 58% routed (57 to 59%) | 58.3% (3,484 of 5,974 um2, sign-off's areas); die 6,370 um2 against its 6,470 um2 goal | lane-route-sixth |
-| Lane hold inside the lane, for flat timing | 5 ps | +2.6 ps at FF in shift mode, +15.9 ps in func mode (open) | lane-route-sixth |
-| Top regions' density after the tree | 55% | band 42.1 to 50.6%, strip 37.8 to 53.1%, channels 61.3 to 67.8% (open) | top-place-third |
-| Top die | 89,000 um2 | 88,479 um2 (399.744 x 221.34 um) | top-place-third |
+| Lane DRC, LVS, power, IR drop | pass | pass (14.73 mW) | lane-route-seventh |
+| Lane core_clk insertion | 190 ps | 125.2 ps mean at SS (the views' register mean) | lane-route-seventh |
+| Lane utilization | 58% routed (57 to 59%) | 58.3% (3,484.5 of 5,974.2 um2, sign-off's areas); die 6,370.1 um2 against its 6,470 um2 goal | lane-route-seventh |
+| Lane hold inside the lane, for flat timing | 5 ps | +11.8 ps at FF, the worst of both modes | lane-route-seventh |
+| Top regions' density after the tree | 55% | band 46.7 to 56.1%, strip 40.5 to 52.8%, channels 52.4 to 62.3% (open) | top-route-third |
+| Top die | 89,000 um2 | 88,479 um2 (399.744 x 221.34 um) | top-route-third |
 | Top channels | 12 um at most | 12.00 um routed | `make checks` on top-route-second |
 | SLVT share | 28% at most | lane 1.4% of 24,471 cells, top 7.4% of 44,760 | `make checks` on top-route-second |
 | Scan shift, every chain | shifts intact | 9 of 9 chains, routed netlists | `make checks` on top-route-second |
 | Four-state reset run | no unknown control output | 14 of 14 | `make checks-reset` |
-| Lane capture spread | 40 ps | 1.1 ps at SS, 1.0 ps at FF, every lane instance, flat | `make checks` on top-route-second |
-| core_clk insertion, skew, flat | 595 ps, 100 ps | insertion at most 434.7 ps over 23,196 sinks; spread 142.3 ps (open) | `make checks` on top-route-second |
-| Static IR drop | 1% lane, 2% top | lane 0.37%; top 2.65% on VSS, 2.63% on VDD (open) | lane-route-fourth, top-route-second |
-| Sign-off at both levels | SIGNOFF PASS | lane SIGNOFF PASS; top SIGNOFF FAIL | lane-route-fifth, top-route-second |
+| Lane capture spread | 40 ps | at most 0.9 ps at SS and FF, every lane instance, flat; capture setup at least 251.4 ps and hold 222.9 ps | `make checks` on top-route-third |
+| core_clk insertion, skew, flat | 595 ps, 100 ps | insertion at most 399.8 ps over 23,539 sinks; spread 106.9 ps (open) | `make checks` on top-route-third |
+| Static IR drop | 1% lane, 2% top | lane 0.37%; top 1.15% on VDD, 1.03% on VSS, lanes included | lane-route-fourth, top-route-third (sign-off's ir check) |
+| Sign-off at both levels | SIGNOFF PASS | lane SIGNOFF PASS; top SIGNOFF FAIL | lane-route-seventh, top-route-third |
 
 The run names refer to [runs/runs.rst](runs/runs.rst). The SRAM has a
 typical view only, so every figure that times it is an estimate with a 10%
@@ -58,35 +64,36 @@ derate.
 
 ## Open items
 
-- The top has not been routed on its new floorplan. Its last detailed
-  routing (run top-route-second) stopped after two passes with 1,792
-  markers, in a band and strip at 60 to 74%. The route stage no longer
-  stops early, and after the clock trees the band now reads 42 to 51% and
-  the strip 38 to 53% (run top-place-third). Global routing of that
-  placement ended without overflow but read setup -430.6 ps and hold
-  -94.8 ps, so it is not ready for detailed routing.
-- The channels between the SRAMs read 61 to 68% after the clock trees,
-  over the 55% limit, because each bank's fence takes the middle half of
-  its channel and the SRAM pins' hold buffers join it there.
-- Setup at the top after the clock trees is -150.7 ps on the path from
-  `dma_ready` to the readout's `out_index`, whose registers stood up to
-  190 um from the DMA pins. They are now fenced over the pins (a legal
-  placement of the changed fences was seen), but the stage has not been run
-  with them.
-- The top's misses in signoff/pending keep their figures from run
-  top-route-second. The changes made for each of them since (chains that
-  enter each lane first, buffers under the converter pins, the new grid,
-  the shift-mode balance and hold repair, the buffered scan_mode, the rx
-  reset synchronizer, and the register names kept through synthesis) have
-  not yet been measured by sign-off on a rebuilt top.
-- The lane keeps +2.6 ps of hold at FF in shift mode (from
-  `u_fifo.write_gray[1]_reg` to its synchronizer), under the 5 ps that it
-  should keep for flat timing at the top, because its flow repairs hold in
-  the functional mode only.
-- The top run top-place-third rests on the lane's views from before the
-  lane's ECO, which moved them by less than 0.4 ps.
-- The project's checks on final data (flat timing, the flat clock spread,
-  the lane table) have not been run since run top-route-second.
+- The top is not signed off. Run top-route-third, its whole sign-off run on
+  data built in a second checkout, failed on:
+  - setup: -44.0 ps at SS in bank 2's A stage, a 32-bit saturating add of
+    about 760 ps of SLVT logic, 73 endpoints in all, and -4.4 ps on the
+    output `dma_valid`. The ECO stage was not run on that database.
+  - slew: 5 pins over the limit at SS, worst 0.375 ns.
+  - port buffers: `scan_out[0]`, `scan_out[1]` and `scan_out[7]` meet logic
+    with no buffer.
+  - LVS wells: the row of 112 converter port buffers under the lanes has no
+    tap cell.
+  - levels: its lane GDS was the one from before the lane's seventh-pass ECO,
+    which no lane sign-off run judged. A top built in the project's own
+    build folder reads the lane's signed-off GDS.
+- The lanes' `scan_out` reaches the next top register through a lane view
+  that times it from `rx_fclk`, which shift mode holds idle, so those eight
+  links have no shift-mode launch at the top. The functional mode bounds
+  them to one period. The lane's chain should end on a `core_clk` register.
+- The channels between the SRAMs read 52.4 to 62.3% after the clock trees
+  and the band's window 4 reads 56.1%, against 55% (run top-route-third).
+  A fence set with the write queue under the pair started setup repair
+  from -876.9 ps, for a reason not found.
+- Flat timing: shift-mode hold -10.8 ps at SS and -19.3 ps at FF on the
+  converter inputs into the lanes' capture flops, whose leaf is clocked
+  about 26 ps after the top registers' mean, from which the shift
+  constraints count the inputs' minimum delay of 0. Flat clock spread
+  106.9 ps against 100 ps, from lane[4]'s register block to
+  `u_align.lane[7]`.
+- runs/signoff.csv keeps the lane's figures of run lane-route-sixth, since
+  the seventh pass's sign-off ran without `--record`, and the top's figures
+  of run top-route-second.
 - `make signoff` has not yet been run from a clean checkout.
 
 ## Using it
