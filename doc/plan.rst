@@ -838,32 +838,38 @@ set in derated terms.
      - The lane's slow view
    * - Top sinks, shift mode
      -
-     - 434.6 to 458.0
+     - 458.8 to 484.2
      - Lanes at pin plus 125.2, balance rounds done
    * - hclk sinks, shift mode
      -
-     - 440.1 to 456.4
-     - Brought to the core tree's target of 454.7
+     - 463.5 to 475.0
+     - Brought to the core tree's target of 478.4
    * - Skew, top, shift mode
      - 25
-     - 23.4
+     - 25.4
      - Latest to earliest sink, midway arrivals
    * - Skew, total
      - 100
-     -
-     - Not measured on this run
+     - 106.9
+     - Flat, latest late to earliest early arrival
    * - Insertion, latest late
      - 595
-     -
-     - Not measured on this run
+     - 399.8
+     - Flat, lane[4]'s register block
 
-The measured column comes from the clock stage of run top-place-third,
-at SS with propagated clocks on placement parasitics, before routing, with
-the lane's views of run lane-route-sixth. The shift-mode rows are the balance routine's own figures after its
-last round, where ``scan_clk`` reaches every sink of both trees. They are
-estimates, because the SRAM has a typical view only. Once the cells from the
-clock ports to the test clock muxes were resized, the sinks' mean arrival in
-shift mode fell from 537.3 ps to 436.0 ps.
+The shift-mode rows come from the clock stage of run top-route-third, at SS
+with propagated clocks on placement parasitics, before routing, with the
+lane's views from before the ECO of run lane-route-seventh; they are the
+balance routine's own figures after its last round, where ``scan_clk``
+reaches every sink of both trees. The total skew and the insertion come
+from the flat check on that run's routed top and the lane's netlist and
+parasitics of run lane-route-seventh. The latest sinks are the lane[4]
+register block's and the earliest the top's alignment registers of lane 7;
+which part of the lane's path, the trunk or the lane's own tree, makes it
+the latest was not yet read. The figures are
+estimates, because the SRAM has a typical view only. Once the cells from
+the clock ports to the test clock muxes were resized, the sinks' mean
+arrival in shift mode fell from 537.3 ps to 436.0 ps.
 
 A 25 fF SRAM clock pin on a shared leaf would slow that leaf by 12 to 32 ps,
 so each pair's leaf is added to the register tree after the tree is built.
