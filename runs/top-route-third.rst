@@ -217,6 +217,11 @@ for density:
    * - Lane table, every instance, SS and FF
      - 36 of 36 pass: capture setup at least 251.4 ps, hold at least
        222.9 ps, data-to-clock spread at most 0.9 ps
-   * - Scan chains, traced
-     - 8 top chains and the lane's chain traced from scan_in to scan_out,
-       25,497 and 1,839 scan flops on them
+   * - Scan shift, every chain
+     - 20 of 20 pass: the 8 top chains and the lane's chain traced from
+       scan_in to scan_out (25,497 and 1,839 scan flops) and each shifts a
+       pattern intact in simulation of the routed netlists
+
+The reset, SLVT share, layout and density checks of that ``make checks``
+run had not finished when this record was written; the density figures
+above come from ``make checks-density`` on the clock stage's database.

@@ -51,7 +51,7 @@ restructure after it rests on the setup report of run top-route-second.
 | Top die | 89,000 um2 | 88,479 um2 (399.744 x 221.34 um) | top-route-third |
 | Top channels | 12 um at most | 12.00 um routed | `make checks` on top-route-second |
 | SLVT share | 28% at most | lane 1.4% of 24,471 cells, top 7.4% of 44,760 | `make checks` on top-route-second |
-| Scan shift, every chain | shifts intact | 9 of 9 chains, routed netlists | `make checks` on top-route-second |
+| Scan shift, every chain | shifts intact | 9 of 9 chains shift intact (8 top chains of 3,187 to 3,188 cycles, the lane's of 1,839), routed netlists | `make checks` on top-route-third |
 | Four-state reset run | no unknown control output | 14 of 14 | `make checks-reset` |
 | Lane capture spread | 40 ps | at most 0.9 ps at SS and FF, every lane instance, flat; capture setup at least 251.4 ps and hold 222.9 ps | `make checks` on top-route-third |
 | core_clk insertion, skew, flat | 595 ps, 100 ps | insertion at most 399.8 ps over 23,539 sinks; spread 106.9 ps (open) | `make checks` on top-route-third |
