@@ -255,3 +255,40 @@ set removed [sweep_buffers [lsort -unique $old_nets]]
 puts [format "scan_reorder: %d flops in %d chains, links between leaves %d before and %d after, flop-to-flop wire %.0f um before and %.0f um after, %d buffers removed" \
   [dict get $totals flops] [llength $chain_ports] [dict get $totals before_changes] [dict get $totals after_changes] \
   [dict get $totals before_length] [dict get $totals after_length] $removed]
+
+# Buffer each chain output that the reorder wired straight to its port
+# A chain whose last stretch is reordered ends on its last flop's output net,
+# which the flop's functional loads share, and the port buffer that placement
+# gave it is swept above. Sign-off wants a buffer between every port and the
+# logic, and run top-route-third left chains 0, 1 and 7 without one. The port
+# moves to a net of its own, driven by a buffer beside it.
+set core [$block getCoreArea]
+set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {![string match scan_out* [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "scan_reorder: [$bterm getName] has no driver"
+  }
+  if {[string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+  set name [string trimright scan_out_buffer_[regsub -all {[^A-Za-z0-9]+} [$bterm getName] _] _]
+  set buffer [odb::dbInst_create $block $port_buffer_master $name]
+  set port_net [odb::dbNet_create $block ${name}_net]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr port_buffers
+}
+puts "scan_reorder: $port_buffers chain outputs buffered again at their ports"

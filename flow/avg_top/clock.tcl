@@ -499,6 +499,9 @@ proc clock_sinks {} {
         if {[$master getName] eq "avg_lane"} {
           set arrival [expr {$arrival + $::lane_insertion}]
         }
+        if {[regexp $::late_pattern [string map {\\ {}} [$inst getName]]]} {
+          set arrival [expr {$arrival - $::late_skew}]
+        }
         lappend direct [list $arrival $iterm [$inst getName]]
       }
     }
@@ -518,6 +521,16 @@ proc clock_sinks {} {
   }
   return $sinks
 }
+
+# Useful skew for each bank's result registers
+# The A stage's forward select, saturating add and result register missed
+# setup by 44 ps at SS in run top-route-third (73 endpoints, all but a few
+# into result_data), while the paths out of result_data, into the write
+# queue and the port data, had 280 ps or more to spare. The balance aims the
+# result registers, which hang on their own clock gate, 40 ps after the
+# others, so each sink's arrival counts that much less here.
+set late_pattern {\.u_bank\.result_(data|address)\[}
+set late_skew 40.0
 
 # Delay cells for the balance, with their delay at SS in ps, first as
 # estimated and then as measured
