@@ -61,3 +61,12 @@ wire, 3,484.5 um2 of cells in a 5,974.2 um2 core (58.3%), die 6,370.1 um2,
 
 .. image:: lane-route-seventh/avg_lane_final.png
    :width: 120
+
+A second run of the same command with ``--record`` (``signoff run
+signoff/avg_lane.toml --record -j 4``) on the same build gave SIGNOFF PASS
+again, 27 checks, with the record check not applicable since it writes the
+figures, and wrote them to runs/signoff.csv::
+
+    figures: ... die_area_um2=6370.1 core_area_um2=5974.2 cell_area_um2=3484.5 wire_length_um=99840
+      power_mw=14.726 period_ns=0.8889 setup_slack_ns=0.001516 hold_slack_ns=0.011848 timed_endpoints=9308
+    SIGNOFF PASS avg_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
