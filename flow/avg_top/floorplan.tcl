@@ -275,43 +275,30 @@ foreach {x label} [list $core_margin_x WEST [expr {$core_margin_x + ($row_sites 
   place_fixed $tap [on_site $x] $buffer_row_y $buffer_row_orient
 }
 
-# Fill the rest of the buffer row with fixed fillers
-# The fillers keep the placer's cells out of the row and join the buffers' n-wells to the
-# row's taps. Placement blockages, as first used, kept the final fill out as well, so that
-# each of the 112 buffers stood in a well of its own with no tap (run top-route-third), and
-# the global placer counted the blocked area, 93.7 um2, into every fence of the floorplan.
-set filler_masters [list [$db findMaster FILLER_ASAP7_75t_L] [$db findMaster FILLERxp5_ASAP7_75t_L]]
-set row_y [expr {round($buffer_row_y * $dbu)}]
-set site_dbu [$row_site getWidth]
+# Keep the placer's cells out of the buffer row
+# The blockages cover only the free sites between the fixed cells, since the legalizer counts
+# a fixed cell under a blockage as placed outside the rows.
+set row_top [expr {round(($buffer_row_y + $row_height) * $dbu)}]
 set spans {}
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
-  if {[$box yMin] == $row_y} {
+  if {[$box yMin] == round($buffer_row_y * $dbu)} {
     lappend spans [list [$box xMin] [$box xMax]]
   }
 }
-set row_end [expr {$row_x + $row_sites * $site_dbu}]
-lappend spans [list $row_end $row_end]
 set free_x $row_x
-set fillers 0
 foreach span [lsort -integer -index 0 $spans] {
   lassign $span left right
-  while {$free_x < $left} {
-    set sites [expr {($left - $free_x) / $site_dbu}]
-    if {$sites < 1} {
-      error "floorplan: a gap of [expr {$left - $free_x}] dbu in the buffer row is off the site grid"
-    }
-    set master [lindex $filler_masters [expr {$sites >= 2 ? 0 : 1}]]
-    set filler [odb::dbInst_create $block $master "PORT_BUFFER_FILL_$fillers"]
-    $filler setOrient $buffer_row_orient
-    $filler setLocation $free_x $row_y
-    $filler setPlacementStatus LOCKED
-    set free_x [expr {$free_x + [$master getWidth]}]
-    incr fillers
+  if {$left > $free_x} {
+    odb::dbBlockage_create $block $free_x [expr {round($buffer_row_y * $dbu)}] $left $row_top
   }
   set free_x [expr {max($free_x, $right)}]
 }
-puts "floorplan: [llength $port_buffer_insts] converter port buffers ($port_buffer_cell) in a row at y = $buffer_row_y, $fillers fillers beside them"
+set row_end [expr {$row_x + $row_sites * [$row_site getWidth]}]
+if {$row_end > $free_x} {
+  odb::dbBlockage_create $block $free_x [expr {round($buffer_row_y * $dbu)}] $row_end $row_top
+}
+puts "floorplan: [llength $port_buffer_insts] converter port buffers ($port_buffer_cell) in a row at y = $buffer_row_y"
 
 # Power grid
 source flow/avg_top/pdn.tcl

@@ -59,8 +59,7 @@ set bank_groups {
   under {}
 }
 set depth_under 0
-# Room in each fence beyond its registers at the placement density, for hold and repair buffers
-set fence_room [expr {94.0 * $dbu * $dbu}]
+set gpl_fence_fixed [expr {94.0 * $dbu * $dbu}]
 dict for {b srams} $bank_srams {
   set left [lindex $srams 0]
   set right [lindex $srams 1]
@@ -96,12 +95,11 @@ dict for {b srams} $bank_srams {
     [on_grid $pair_top [$core yMin] $row_height down]]
 
   # A box of whole rows under the pair, deep enough to hold its registers at the placement
-  # density, and 94 um2 more for the hold and repair buffers beside them. The 94 um2 were
-  # first the blocked area of the converter buffer row, which the global placer counted into
-  # every fence (GPL-0017) and stopped on when the rest was full (GPL-0301); the fences keep
-  # the size with which run top-route-third routed.
+  # density. The global placer counts 93.7 um2 of fixed cells into every fence of this
+  # floorplan, whatever its place (GPL-0017), and stops when the rest is full (GPL-0301), so
+  # the box gets that much more room.
   set area [cell_area [dict get $members under]]
-  set depth [expr {($area / $place_density + $fence_room) / ($pair_right - $pair_left)}]
+  set depth [expr {($area / $place_density + $gpl_fence_fixed) / ($pair_right - $pair_left)}]
   set depth [expr {$row_height * max(1, int(ceil($depth / $row_height)))}]
   set depth_under [expr {max($depth_under, $depth)}]
   set top [on_grid [expr {$pair_bottom - round($macro_halo_y * $dbu)}] [$core yMin] $row_height down]
@@ -189,9 +187,9 @@ foreach {pattern where offset width} $readout_stages {
     error "place: no readout cells match $pattern"
   }
   lassign [set $where] bottom top
-  # Widen a fence that cannot hold its cells at the placement density with the same room
-  # for buffers as the banks' boxes
-  set need [expr {([cell_area [dict get $stage_insts $pattern]] / $place_density + $fence_room) / ($top - $bottom) / $dbu}]
+  # Widen a fence that cannot hold its cells at the placement density besides the fixed area
+  # that the global placer counts into every fence
+  set need [expr {([cell_area [dict get $stage_insts $pattern]] / $place_density + $gpl_fence_fixed) / ($top - $bottom) / $dbu}]
   set width [expr {max($width, ceil($need))}]
   set left [on_grid [expr {round(($die_middle + $offset - $width / 2.0) * $dbu)}] [$core xMin] $site_width up]
   set right [on_grid [expr {round(($die_middle + $offset + $width / 2.0) * $dbu)}] [$core xMin] $site_width down]

@@ -11,9 +11,17 @@ source flow/common/report.tcl
 set clock_tree_built 1
 read_sdc [lindex $sdc_files 0]
 
-# Fill the free sites
-# Plain fillers only, because decap cells added after routing can break
-# spacing to the wires. Each flavour needs its own beside its cells.
+# Fill the free sites, blocked ones too
+# A placement blockage guards only placement, and a site left empty under
+# one leaves the wells beside it without a tap: run top-route-third left 112
+# converter port buffers each in a well of its own. Plain fillers only,
+# because decap cells added after routing can break spacing to the wires.
+# Each flavour needs its own beside its cells.
+set blockages [[ord::get_db_block] getBlockages]
+foreach blockage $blockages {
+  odb::dbBlockage_destroy $blockage
+}
+puts "final: [llength $blockages] placement blockages removed before the fill"
 set fillers {}
 foreach flavour $flavours {
   lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
