@@ -131,7 +131,9 @@ dict for {b srams} $bank_srams {
 # die's middle, with its pointers, credits and the DMA port registers: left free, they spread
 # over 250 um, from the band to the east end of the strip, and dma_ready's path to them missed
 # setup by 128 ps after placement. The request stages sit in the band between the readout's
-# control and their banks.
+# control and their banks, in fences 7 um wide, the least that holds their 13 cells besides
+# the fixed area that the placer counts in: at 20 um, as first set, each kept 300 um2 of the
+# crowded band empty (run top-route-fourth's placement picture).
 set lane_top 0
 set sram_bottom 1e12
 set sram_top 0
@@ -165,8 +167,8 @@ set readout_stages [list \
   {collect_side\[0\]\.} strip -75 12 \
   {collect_side\[1\]\.} strip 75 12 \
   {(entry\[|(write|read)_select|fifo_count|outstanding|(out|last)_index|length|read_slot|active|dma_)} strip 10 60 \
-  {request_side\[0\]\.} band -100 20 \
-  {request_side\[1\]\.} band 100 20]
+  {request_side\[0\]\.} band -100 7 \
+  {request_side\[1\]\.} band 100 7]
 set stage_insts [dict create]
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
