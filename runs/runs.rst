@@ -199,3 +199,13 @@ without macros, as OpenROAD reports it after the stage.
      - 0 (router)
      - not measured (46,865 cells)
      - `Top route, third pass <top-route-third.rst>`_
+   * - top-route-fourth
+     - avg_top
+     - global route; stopped by the route stage at -106.5 ps after repair
+     - -71.9 (placement), -53.5 (tree), -106.5 (global route)
+     - -206.7 (tree)
+     - -20.7 (global route)
+     - 0 (global route)
+     - not run
+     - not measured (46,143 cells after the tree)
+     - `Top route, fourth pass <top-route-fourth.rst>`_
