@@ -35,6 +35,7 @@ def main():
         "     - Hold slack (ps)",
         "     - Spread, late (ps)",
         "     - Spread, early (ps)",
+        "     - rx_fclk skew (ps)",
         "     - rx_fclk insertion (ps)",
     ]
     for row in rows:
@@ -45,6 +46,7 @@ def main():
             f"     - {row['hold_ps']}",
             f"     - {row['spread_late_ps']}",
             f"     - {row['spread_early_ps']}",
+            f"     - {row['rx_fclk_skew_ps']}",
             f"     - {row['rx_fclk_insertion_min_ps']} to {row['rx_fclk_insertion_max_ps']}",
         ]
     text = "\n".join(lines) + "\n"
