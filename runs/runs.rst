@@ -209,3 +209,13 @@ without macros, as OpenROAD reports it after the stage.
      - not run
      - not measured (46,143 cells after the tree)
      - `Top route, fourth pass <top-route-fourth.rst>`_
+   * - top-route-fifth
+     - avg_top
+     - global route; stopped by the route stage at -92.0 ps after repair
+     - -24.5 (placement), -57.4 (tree), -92.0 (global route)
+     - -601.0 (tree)
+     - -37.5 (global route)
+     - 0 (global route)
+     - not run
+     - not measured (46,156 cells after the tree)
+     - `Top route, fifth pass <top-route-fifth.rst>`_
