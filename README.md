@@ -12,19 +12,22 @@ a hardened lane partition (`avg_lane`) under a top level (`avg_top`).
 
 **Status: not signed off.** The lane is signed off: its seventh pass, on the
 58% outline and with its ECO in both modes, gave SIGNOFF PASS in both modes
-at SS, TT and FF (run lane-route-seventh). The top was placed on new bank
-fences, given its clock trees, routed to no router marker and written to
-GDS (run top-route-third). Its whole sign-off run on that data failed on
-setup (-44.0 ps at SS in a bank's saturating add, and -4.4 ps on
-`dma_valid`), 5 slew misses, three unbuffered `scan_out` ports and 112
-n-wells without a tap in the row of converter port buffers, while 14 of the
-misses listed after the last whole run (top-route-second) no longer occur.
-That run was made in a second checkout against the lane's views from before
-its seventh pass's ECO (they differ by less than 0.3 ps), outside make's
-stage hashes for its final stage, and without the ECO stage, so it is a
-measurement of the design's state, not its sign-off. RTL freeze is declared
-at commit a98b841 (see the plan's section on RTL freeze), and the readout's
-restructure after it rests on the setup report of run top-route-second.
+at SS, TT and FF, and its figures are recorded (run lane-route-seventh). The
+top's last whole sign-off run (run top-route-third, on data built in a
+second checkout without the ECO stage) failed on setup (-44.0 ps at SS in a
+bank's saturating add, and -4.4 ps on `dma_valid`), 5 slew misses, three
+unbuffered `scan_out` ports and 112 n-wells without a tap in the row of
+converter port buffers. The flow now buffers the chain outputs, fills the
+port buffers' row, and clocks the banks' result registers 40 ps late. Two
+builds of the top in the project's own build folder (runs top-route-fourth
+and top-route-fifth) placed it and built its clock trees, and stopped in
+the route stage at -106.5 and -92.0 ps of setup on the global routes, short
+of the 50 ps from which detailed routing starts: the band above the lanes
+is full, so a third of `u_sum`'s registers and each bank's add, whose
+cells no fence holds, stand in the strip above the SRAMs. No top has been
+routed with these changes. RTL freeze is declared at commit a98b841 (see
+the plan's section on RTL freeze), and the readout's restructure after it
+rests on the setup report of run top-route-second.
 
 ## Targets and results
 
@@ -42,12 +45,13 @@ restructure after it rests on the setup report of run top-route-second.
 | Top setup and hold, sign-off | no negative slack | setup -44.0 ps at SS (73 endpoints, a bank's saturating add) and -4.4 ps on `dma_valid`; hold +0.6 ps in both modes (open) | top-route-third |
 | Top slew, sign-off | Liberty's limits | 5 pins over at SS, worst 0.375 ns against 0.32 ns (open) | top-route-third |
 | Top router markers | 0 | 0, after seven passes (1 h 42 min on 14 threads) | top-route-third |
+| Top setup on the global routes, before detailed routing | within 50 ps of met | -92.0 ps after repair (open) | top-route-fifth |
 | Lane capture flops to rx registers' mean | 44.4 ps | 42.6 ps | lane-route-fifth |
 | Lane DRC, LVS, power, IR drop | pass | pass (14.73 mW) | lane-route-seventh |
 | Lane core_clk insertion | 190 ps | 125.2 ps mean at SS (the views' register mean) | lane-route-seventh |
 | Lane utilization | 58% routed (57 to 59%) | 58.3% (3,484.5 of 5,974.2 um2, sign-off's areas); die 6,370.1 um2 against its 6,470 um2 goal | lane-route-seventh |
 | Lane hold inside the lane, for flat timing | 5 ps | +11.8 ps at FF, the worst of both modes | lane-route-seventh |
-| Top regions' density after the tree | 55% | band 46.7 to 56.1%, strip 40.5 to 52.8%, channels 52.4 to 62.3% (open) | top-route-third |
+| Top regions' density after the tree | 55% | band 48.8 to 54.0%, strip 40.4 to 51.3%, channels 51.9 to 61.9%, 4 of 8 over (open) | top-route-fifth |
 | Top die | 89,000 um2 | 88,479 um2 (399.744 x 221.34 um) | top-route-third |
 | Top channels | 12 um at most | 12.00 um routed | `make checks` on top-route-second |
 | SLVT share | 28% at most | lane 1.4% of 24,471 cells, top 7.4% of 44,760 | `make checks` on top-route-second |
@@ -64,36 +68,46 @@ derate.
 
 ## Open items
 
-- The top is not signed off. Run top-route-third, its whole sign-off run on
-  data built in a second checkout, failed on:
+- The top is not signed off. Run top-route-third, its last whole sign-off
+  run, on data built in a second checkout, failed on:
   - setup: -44.0 ps at SS in bank 2's A stage, a 32-bit saturating add of
     about 760 ps of SLVT logic, 73 endpoints in all, and -4.4 ps on the
     output `dma_valid`. The ECO stage was not run on that database.
   - slew: 5 pins over the limit at SS, worst 0.375 ns.
   - port buffers: `scan_out[0]`, `scan_out[1]` and `scan_out[7]` meet logic
-    with no buffer.
-  - LVS wells: the row of 112 converter port buffers under the lanes has no
-    tap cell.
-  - levels: its lane GDS was the one from before the lane's seventh-pass ECO,
-    which no lane sign-off run judged. A top built in the project's own
-    build folder reads the lane's signed-off GDS.
+    with no buffer. The clock stage now buffers every chain output that
+    the scan reorder wires to its port (runs top-route-fourth and
+    top-route-fifth); sign-off has not yet judged it.
+  - LVS wells: the blockages over the row of 112 converter port buffers
+    kept the final fill out of it. The final stage now removes every
+    blockage before the fill; sign-off has not yet judged it on a top.
+  - levels: its lane GDS was the one from before the lane's seventh-pass ECO.
+    A top built in the project's own build folder reads the lane's
+    signed-off GDS.
+- The top's placement does not reach detailed routing (runs
+  top-route-fourth and top-route-fifth, -106.5 and -92.0 ps after repair
+  on the global routes). The band above the lanes is full: 818 of
+  `u_align`'s registers, 185 of `u_sum`'s and the point capture stand in
+  the strip above the SRAMs, so the point path crosses the SRAM row twice,
+  and each bank's add, whose cells synthesis names by number and no fence
+  holds, was placed up to 70 um from its bank. A band 3.78 um taller with a
+  strip as much shorter read -295.3 ps after placement and was dropped.
 - The lanes' `scan_out` reaches the next top register through a lane view
   that times it from `rx_fclk`, which shift mode holds idle, so those eight
   links have no shift-mode launch at the top. The functional mode bounds
   them to one period. The lane's chain should end on a `core_clk` register.
-- The channels between the SRAMs read 52.4 to 62.3% after the clock trees
-  and the band's window 4 reads 56.1%, against 55% (run top-route-third).
-  A fence set with the write queue under the pair started setup repair
-  from -876.9 ps, for a reason not found.
-- Flat timing: shift-mode hold -10.8 ps at SS and -19.3 ps at FF on the
-  converter inputs into the lanes' capture flops, whose leaf is clocked
-  about 26 ps after the top registers' mean, from which the shift
-  constraints count the inputs' minimum delay of 0. Flat clock spread
-  106.9 ps against 100 ps, from lane[4]'s register block to
-  `u_align.lane[7]`.
-- runs/signoff.csv keeps the lane's figures of run lane-route-sixth, since
-  the seventh pass's sign-off ran without `--record`, and the top's figures
-  of run top-route-second.
+- The channels between the SRAMs read 51.9 to 61.9% after the clock trees
+  (4 of 8 over 55%), the band 48.8 to 54.0% and the strip 40.4 to 51.3%
+  (run top-route-fifth).
+- Flat timing (run top-route-third): shift-mode hold -10.8 ps at SS and
+  -19.3 ps at FF on the converter inputs into the lanes' capture flops,
+  whose leaf is clocked about 26 ps after the top registers' mean, from
+  which the shift constraints count the inputs' minimum delay of 0; the
+  locked limits set that minimum for every shift-mode port. Flat clock
+  spread 106.9 ps against 100 ps, from lane[4]'s register block to
+  `u_align.lane[7]`, of which the 5% derates make about 50 ps.
+- runs/signoff.csv holds the lane's figures of run lane-route-seventh and
+  the top's of run top-route-second.
 - `make signoff` has not yet been run from a clean checkout.
 
 ## Using it
