@@ -219,3 +219,33 @@ without macros, as OpenROAD reports it after the stage.
      - not run
      - not measured (46,156 cells after the tree)
      - `Top route, fifth pass <top-route-fifth.rst>`_
+   * - top-place-fourth, taller band
+     - avg_top
+     - placement
+     - -295.3
+     - -40,154.7
+     - not run
+     - not run
+     - not run
+     - not measured (39,873 cells)
+     - `Top placement, fourth pass <top-place-fourth.rst>`_
+   * - top-place-fourth, bank logic fenced
+     - avg_top
+     - global route, before repair
+     - -95.1 (placement), -99.1 (tree), -176.6 (global route)
+     - -182.7 (placement), -303.4 (tree)
+     - -48.9 (global route, before repair)
+     - 0 (global route)
+     - not run
+     - not measured (45,659 cells after the tree)
+     - `Top placement, fourth pass <top-place-fourth.rst>`_
+   * - top-place-fourth, point path fenced
+     - avg_top
+     - placement
+     - -99.5
+     - -274.7
+     - not run
+     - not run
+     - not run
+     - not measured (39,718 cells)
+     - `Top placement, fourth pass <top-place-fourth.rst>`_

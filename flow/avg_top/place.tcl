@@ -58,6 +58,70 @@ set bank_groups {
   channel {^(port_|read_|readout_pending|last_data|queue_|u_port_gate|u_read_gate|u_last_gate|u_queue_gate)}
   under {}
 }
+# Each bank's own logic: the combinational cells in the fan-in cones of the registers that
+# stand under the pair, back to registers, macros and ports, that no other bank's cone reaches.
+# Synthesis names these cells by number, so the register patterns above miss them, and in run
+# top-route-fifth bank 4's saturating add stood 70 um east of its bank in the strip, where its
+# last-write register drove 30 fF at 337 ps of slew to it. With its logic in each fence, the A
+# stage's worst path after placement went from -20.9 to -1.1 ps (run top-place-fourth).
+proc is_logic {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} {
+    return 0
+  }
+  return [expr {![regexp {^(SDF|DFF|DHL|DLL|ICG|TIE)} [$master getName]]}]
+}
+proc fanin_logic {iterms} {
+  set found [dict create]
+  set stack [lmap iterm $iterms {$iterm getNet}]
+  while {[llength $stack]} {
+    set stack [lassign $stack net]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[dict exists $found $inst] || ![is_logic $inst]} {
+      continue
+    }
+    dict set found $inst 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend stack [$iterm getNet]
+      }
+    }
+  }
+  return [dict keys $found]
+}
+set logic_banks [dict create]
+dict for {b insts} $bank_cells {
+  set pins {}
+  foreach inst $insts {
+    set name [string map {\\ {}} [$inst getName]]
+    regexp {\.u_bank\.(.*)$} $name -> local
+    if {[regexp [dict get $bank_groups channel] $local] || [is_logic $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && ![$iterm isClocked] && [[$iterm getMTerm] getName] ne "SI"} {
+        lappend pins $iterm
+      }
+    }
+  }
+  foreach inst [fanin_logic $pins] {
+    dict lappend logic_banks $inst $b
+  }
+}
+set bank_logic [dict create]
+dict for {inst banks} $logic_banks {
+  if {[llength [lsort -unique $banks]] == 1} {
+    dict lappend bank_logic [lindex $banks 0] $inst
+  }
+}
+
 set depth_under 0
 set gpl_fence_fixed [expr {94.0 * $dbu * $dbu}]
 dict for {b srams} $bank_srams {
@@ -83,6 +147,11 @@ dict for {b srams} $bank_srams {
         dict lappend members $where $inst
         break
       }
+    }
+  }
+  if {[dict exists $bank_logic $b]} {
+    foreach inst [dict get $bank_logic $b] {
+      dict lappend members under $inst
     }
   }
 

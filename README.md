@@ -90,8 +90,14 @@ derate.
   `u_align`'s registers, 185 of `u_sum`'s and the point capture stand in
   the strip above the SRAMs, so the point path crosses the SRAM row twice,
   and each bank's add, whose cells synthesis names by number and no fence
-  holds, was placed up to 70 um from its bank. A band 3.78 um taller with a
-  strip as much shorter read -295.3 ps after placement and was dropped.
+  held, was placed up to 70 um from its bank. The placement now puts each
+  bank's own logic in its fence: on a trial placement (run
+  top-place-fourth) the A stage's worst path went from -20.9 to -1.1 ps,
+  and `u_sum` (-95.1 ps) became the worst. Fencing the point path as well
+  moved the worst path to the scheduler (-99.5 ps), and every fence is wide
+  for its cells, since the placer counts the converter buffer row's
+  blockages into each. A band 3.78 um taller with a strip as much shorter
+  read -295.3 ps after placement and was dropped.
 - The lanes' `scan_out` reaches the next top register through a lane view
   that times it from `rx_fclk`, which shift mode holds idle, so those eight
   links have no shift-mode launch at the top. The functional mode bounds
