@@ -231,10 +231,10 @@ without macros, as OpenROAD reports it after the stage.
      - `Top placement, fourth pass <top-place-fourth.rst>`_
    * - top-place-fourth, bank logic fenced
      - avg_top
-     - global route, before repair
-     - -95.1 (placement), -99.1 (tree), -176.6 (global route)
+     - global route
+     - -95.1 (placement), -99.1 (tree), -76.2 (global route, after repair)
      - -182.7 (placement), -303.4 (tree)
-     - -48.9 (global route, before repair)
+     - +1.9 (global route, after repair)
      - 0 (global route)
      - not run
      - not measured (45,659 cells after the tree)

@@ -69,14 +69,18 @@ The same placement went on through the clock stage and global routing
     report: 4_cts worst setup slack -99.1 ps, TNS -303.4 ps, 45659 cells, SLVT 6.6%
     route: global route done in 319 s, no overflow
     route: global route worst setup slack -176.6 ps, hold slack -48.9 ps
+    route: after repair round 1 worst setup slack -76.2 ps, hold slack 1.9 ps
 
 After the tree only three ``u_sum`` paths (-49.4 to -99.1 ps) and one in
 ``u_sched`` (-14.0 ps) miss by more than 12 ps; no A stage path is among
 them. ``make checks-density`` on the tree's database: band 47.9 to 53.7%,
 strip 39.2 to 51.8%, channels 52.1 to 58.8% (4 of 8 over 55%, against
-51.9 to 61.9% in run top-route-fifth). The global routes before repair read
--176.6 ps against -186.1 ps in run top-route-fifth; the session ended
-before the repair's figure.
+51.9 to 61.9% in run top-route-fifth). On the global routes after repair
+the worst paths are ``u_sum.quad_i[1]``'s top three bits (-76.2, -56.0 and
+-49.0 ps), then ``dma_data[16]`` (-30.0 ps) and the scheduler's
+``slot_count`` (-22.0 ps), against -92.0 ps and bank 4's add in run
+top-route-fifth; hold reads +1.9 ps. The stage's 50 ps rule would still
+stop short of detailed routing.
 
 This change went into the flow (flow/avg_top/place.tcl).
 

@@ -93,7 +93,8 @@ derate.
   held, was placed up to 70 um from its bank. The placement now puts each
   bank's own logic in its fence: on a trial placement (run
   top-place-fourth) the A stage's worst path went from -20.9 to -1.1 ps,
-  and `u_sum` (-95.1 ps) became the worst. Fencing the point path as well
+  and `u_sum` became the worst, at -76.2 ps on the global routes after
+  repair against -92.0 ps. Fencing the point path as well
   moved the worst path to the scheduler (-99.5 ps), and every fence is wide
   for its cells, since the placer counts the converter buffer row's
   blockages into each. A band 3.78 um taller with a strip as much shorter
