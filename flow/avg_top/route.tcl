@@ -5,9 +5,13 @@
 # to -46.5 ps, since the new routes moved more than the repair gained.
 set route_repair_rounds 1
 
-# Route in detail from up to 50 ps of setup miss on the global routes, which
-# read setup 20 to 45 ps worse than the routed top on this kit
-set route_setup_floor -50
+# Route in detail from up to 80 ps of setup miss on the global routes, which
+# read setup 20 to 45 ps worse than the routed top on this kit. With each
+# bank's logic in its fence, only three u_sum paths missed by more than 30 ps
+# after repair (-76.2 ps at worst, run top-place-fourth), each ending in a
+# long wire to the register's D pin at 156 ps of slew, which the ECO stage
+# buffers on the extracted routes.
+set route_setup_floor -80
 
 # Keep more of M2 and M3 free for pin access
 # Two thirds of the first detailed-routing pass's markers lay on M2, where
