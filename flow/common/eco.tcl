@@ -240,6 +240,18 @@ foreach net $held_nets {
 }
 
 # Legalize the new and resized cells around the others, which are held
+# A level may keep a gap of a site or more on each side of every added cell,
+# so that no added cell abuts a pin that the router reached before the ECO.
+if {[info exists eco_added_padding] && $eco_added_padding > 0} {
+  set padded 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $cells_before [$inst getName]]} {
+      dpl::set_padding_inst $inst $eco_added_padding $eco_added_padding
+      incr padded
+    }
+  }
+  puts "eco: $padded added cells kept $eco_added_padding sites from their neighbours"
+}
 set held {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -322,7 +334,8 @@ global_connect
 
 # Detailed route
 # The router can stop with DRT-1231 on a pin without an access point, on a
-# net that the repair did not touch. The nets that it names are then
+# net that the repair did not touch. It names the pin either as "for PIN (" or
+# as "Pin PIN does not have access point". The nets that it names are then
 # unrouted as well and the route is run again. After a second such stop every
 # signal net is unrouted, keeping the guides, and a third is an error.
 set route_options {}
@@ -337,7 +350,9 @@ for {set attempt 1} {1} {incr attempt} {
     break
   }
   set handle [open $out/${eco_to}_drt.log]
-  set pins [regexp -all -inline {DRT-1231\][^\n]* for (\S+) \(} [read $handle]]
+  set text [read $handle]
+  set pins [concat [regexp -all -inline {DRT-1231\][^\n]* for (\S+) \(} $text] \
+    [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]]
   close $handle
   if {$pins eq "" || $attempt > 2} {
     error $message
