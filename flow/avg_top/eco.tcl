@@ -10,10 +10,3 @@ set eco_hold_margin 0
 # repair keeps a margin for the difference between the two extractions.
 set eco_slew_margin 10
 set eco_cap_margin 10
-
-# Keep a site free on each side of every added cell
-# On the routed top of run top-route-sixth the router stopped the functional
-# pass with DRT-1231 on the SE pin of a bank's result register, beside which
-# the repair had legalized a buffer of the scan enable's tree, and no route
-# reaches a pin that an abutting cell closes.
-set eco_added_padding 1

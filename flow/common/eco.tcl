@@ -240,18 +240,6 @@ foreach net $held_nets {
 }
 
 # Legalize the new and resized cells around the others, which are held
-# A level may keep a gap of a site or more on each side of every added cell,
-# so that no added cell abuts a pin that the router reached before the ECO.
-if {[info exists eco_added_padding] && $eco_added_padding > 0} {
-  set padded 0
-  foreach inst [$block getInsts] {
-    if {![dict exists $cells_before [$inst getName]]} {
-      dpl::set_padding_inst $inst $eco_added_padding $eco_added_padding
-      incr padded
-    }
-  }
-  puts "eco: $padded added cells kept $eco_added_padding sites from their neighbours"
-}
 set held {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
