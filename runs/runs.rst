@@ -249,3 +249,73 @@ without macros, as OpenROAD reports it after the stage.
      - not run
      - not measured (39,718 cells)
      - `Top placement, fourth pass <top-place-fourth.rst>`_
+   * - lane-route-eighth
+     - avg_lane
+     - from an empty build folder, ECO, GDS, views, whole sign-off, SIGNOFF PASS
+     - +1.5 (sign-off)
+     - 0 (sign-off)
+     - +11.8 (sign-off)
+     - 0
+     - 0 (router), DRC passed
+     - 3,484.5 (sign-off)
+     - `Lane route, eighth pass <lane-route-eighth.rst>`_
+   * - top-place-fifth
+     - avg_top
+     - placement, point path and scheduler fenced
+     - -130.3
+     - -736.2
+     - not run
+     - not run
+     - not run
+     - not measured (39,496 cells)
+     - `Top placement, fifth pass <top-place-fifth.rst>`_
+   * - top-place-sixth, quad sums fenced
+     - avg_top
+     - global route stopped in overflow removal
+     - -106.3 (tree)
+     - -431.7 (tree)
+     - not run
+     - overflow after 43 extra iterations, stopped
+     - not run
+     - not measured (46,324 cells after the tree)
+     - `Top placement, sixth pass <top-place-sixth.rst>`_
+   * - top-place-sixth, seven groups mapped apart
+     - avg_top
+     - clock tree
+     - -25.2 (tree)
+     - -286.4 (tree)
+     - not run
+     - not run
+     - not run
+     - 6,302.0 after synthesis (54,650 cells after the tree)
+     - `Top placement, sixth pass <top-place-sixth.rst>`_
+   * - top-place-sixth, seven groups and quad fences
+     - avg_top
+     - clock tree
+     - -25.5 (tree)
+     - -394.2 (tree)
+     - not run
+     - not run
+     - not run
+     - 6,302.0 after synthesis (55,255 cells after the tree)
+     - `Top placement, sixth pass <top-place-sixth.rst>`_
+   * - top-place-sixth, three groups and quad fences
+     - avg_top
+     - clock tree
+     - -79.9 (tree)
+     - -2,207.9 (tree)
+     - not run
+     - not run
+     - not run
+     - 5,933.7 after synthesis (48,398 cells after the tree)
+     - `Top placement, sixth pass <top-place-sixth.rst>`_
+   * - top-route-sixth
+     - avg_top
+     - from an empty build folder, routed; ECO failed (DRT-1231, then 1,906 markers); final and whole sign-off without the ECO, SIGNOFF FAIL
+     - -105.6 (sign-off)
+     - -420.6 (sign-off)
+     - -0.04 (sign-off)
+     - 0
+     - 0 (router), DRC passed
+     - 7,726.4 (sign-off)
+     - `Top route, sixth pass <top-route-sixth.rst>`_

@@ -17,18 +17,19 @@ avg_lane,synth_cells,24691
 avg_lane,timed_endpoints,9308
 avg_lane,wire_length_um,99840.1
 avg_top,bench_points_per_kcycle,1000
+avg_top,bench_readout_words_per_kcycle,1000
 avg_top,bench_shot_stream_end_ns,6092
 avg_top,bench_shot_stream_start_ns,2397
-avg_top,cell_area_um2,7440.89
-avg_top,core_area_um2,89090.5
-avg_top,die_area_um2,90901.8
-avg_top,excepted_endpoints,204
-avg_top,exceptions,14
-avg_top,hold_slack_ns,-0.206377
+avg_top,cell_area_um2,7726.41
+avg_top,core_area_um2,87051.1
+avg_top,die_area_um2,88479.3
+avg_top,excepted_endpoints,212
+avg_top,exceptions,16
+avg_top,hold_slack_ns,-4.3e-05
 avg_top,max_delays_ns,0.8889
 avg_top,period_ns,0.8889
-avg_top,power_mw,233.248
-avg_top,setup_slack_ns,-0.095644
-avg_top,synth_cells,39126
-avg_top,timed_endpoints,55996
-avg_top,wire_length_um,572913
+avg_top,power_mw,234.321
+avg_top,setup_slack_ns,-0.105617
+avg_top,synth_cells,39292
+avg_top,timed_endpoints,57690
+avg_top,wire_length_um,539787
