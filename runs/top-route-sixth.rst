@@ -164,5 +164,7 @@ synthesized cells counted by sign-off.
 The project's own checks on this run: ``make checks-density`` (above),
 ``make checks-layout`` (lane utilization 58.9%, widest top channel
 12.00 um), ``make checks-slvt`` (top SLVT 7.4% of 46,597 cells) and ``make
-checks-reset`` (14 of 14) passed or read as stated; the flat timing, clock,
-lane table and scan shift checks were not run on it.
+checks-reset`` (14 of 14) passed or read as stated, and ``make
+checks-scan`` shifted all 9 chains intact on sign-off's netlists (8 top
+chains of 3,187 or 3,188 cycles with 1 or 2 lockup latches, the lane's of
+1,839); the flat timing, clock and lane table checks were not run on it.

@@ -57,7 +57,7 @@ of run top-route-second.
 | Top clocks, sign-off | 60 ps clock slew; port skew 44.4 ps core_clk, 125 ps hclk | clock slew at most 58.8 ps at TT; port skew 41.3 ps core_clk, 11.0 ps hclk at SS | top-route-sixth |
 | Top channels | 12 um at most | 12.00 um routed | `make checks-layout` on top-route-sixth |
 | SLVT share | 28% at most | lane 1.4% of 24,471 cells, top 7.4% of 46,597 | `make checks` on top-route-second (lane), `make checks-slvt` on top-route-sixth (top) |
-| Scan shift, every chain | shifts intact | 9 of 9 chains shift intact (8 top chains of 3,187 to 3,188 cycles, the lane's of 1,839), routed netlists | `make checks` on top-route-third |
+| Scan shift, every chain | shifts intact | 9 of 9 chains shift intact (8 top chains of 3,187 to 3,188 cycles, the lane's of 1,839), routed netlists | `make checks-scan` on top-route-sixth |
 | Four-state reset run | no unknown control output | 14 of 14 | `make checks-reset` on top-route-sixth's synthesis |
 | Lane capture spread | 40 ps | at most 0.9 ps at SS and FF, every lane instance, flat; capture setup at least 251.4 ps and hold 222.9 ps | `make checks` on top-route-third |
 | core_clk insertion, skew, flat | 595 ps, 100 ps | insertion at most 399.8 ps over 23,539 sinks; spread 106.9 ps (open) | `make checks` on top-route-third |
@@ -114,8 +114,8 @@ derate.
   minimum delay of 0; the locked limits set that minimum for every
   shift-mode port. Flat clock spread 106.9 ps against 100 ps, from lane[4]'s
   register block to `u_align.lane[7]`, of which the 5% derates make about
-  50 ps. The flat checks, the scan shift and the lane table were not run on
-  run top-route-sixth.
+  50 ps. The flat checks and the lane table were not run on run
+  top-route-sixth.
 - runs/signoff.csv holds the lane's figures of run lane-route-seventh and
   the top's of run top-route-sixth.
 - `make signoff` from an empty build folder ran once (runs lane-route-eighth
