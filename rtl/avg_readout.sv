@@ -75,7 +75,6 @@ module avg_readout
 
   // record being read
   logic [LENGTH_BITS-1:0] length;
-  logic [LENGTH_BITS-1:0] last_index;
   logic [LENGTH_BITS-1:0] next_index;
   logic [LENGTH_BITS-1:0] out_index;
   logic [CREDIT_BITS-1:0] outstanding;
@@ -98,7 +97,6 @@ module avg_readout
     if (read_start) begin
       read_slot <= start_slot;
       length <= record_length[start_slot];
-      last_index <= record_length[start_slot] - 1'b1;
       next_index <= '0;
       out_index <= '0;
     end else begin
@@ -328,8 +326,12 @@ module avg_readout
       dma_last <= 1'b0;
       dma_slot <= '0;
     end else begin
+      // The word is the record's last when the next index reaches the
+      // length, modulo 2^LENGTH_BITS as the index counts. Comparing the
+      // incremented index keeps the decrement of a registered last index
+      // off the path from the slot selection.
       if (load) begin
-        dma_last <= out_index == last_index;
+        dma_last <= LENGTH_BITS'(out_index + 1'b1) == length;
       end
       if (read_start) begin
         dma_slot <= start_slot;

@@ -120,6 +120,9 @@ module avg_sched
   end
 
   // running shot, one point per cycle
+  // points_left counts the points still to come, the current one included,
+  // so that a new shot loads the length itself and no decrement follows the
+  // slot selection. With 2 left, the next point is the shot's last.
   logic [LENGTH_BITS-1:0] points_left;
   logic [LENGTH_BITS-1:0] shot_length;
   logic                   shot_closes;
@@ -152,13 +155,13 @@ module avg_sched
     if (rst || accept) begin
       shot_last <= 1'b0;
     end else begin
-      shot_last <= point_valid && !shot_last && (points_left == LENGTH_BITS'(1));
+      shot_last <= point_valid && !shot_last && (points_left == LENGTH_BITS'(2));
     end
   end
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      points_left <= shot_length - 1'b1;
+      points_left <= shot_length;
     end else if (point_valid) begin
       points_left <= points_left - 1'b1;
     end

@@ -39,6 +39,11 @@ set threads 8
 # register path without wires, from the dma_ready input, 83 ps of slack
 # where the three rounds left 4 ps (both timed at SS with ideal clocks).
 set synth_abc_script flow/avg_top/abc.script
+
+# Map the readout with the three rounds of the lane's script, ahead of the
+# rest. Mapped in one round with the rest, the global route overflowed at
+# the readout's output fence (162 edges after 50 passes), and none of three
+# other placements of the readout cured it (run top-route-seventh).
 set synth_abc_groups {avg_readout flow/common/abc_speed.script}
 
 # Registers copied per bank or per lane on purpose, by cell name
