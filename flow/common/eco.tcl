@@ -353,34 +353,7 @@ set route_options {}
 if {[info exists route_passes]} {
   lappend route_options -droute_end_iter $route_passes
 }
-set start [clock seconds]
-for {set attempt 1} {1} {incr attempt} {
-  file delete $out/${eco_to}_drt.log
-  set command [list detailed_route -output_drc $out/${eco_to}_drc.rpt -verbose 1 {*}$route_options]
-  if {![catch {tee -file $out/${eco_to}_drt.log $command} message]} {
-    break
-  }
-  set handle [open $out/${eco_to}_drt.log]
-  set text [read $handle]
-  set pins [concat [regexp -all -inline {DRT-1231\][^\n]* for (\S+) \(} $text] \
-    [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]]
-  close $handle
-  if {$pins eq "" || $attempt > 2} {
-    error $message
-  }
-  set nets {}
-  foreach {line pin} $pins {
-    set inst [$block findInst [file dirname $pin]]
-    if {$inst ne "NULL"} {
-      set iterm [$inst findITerm [file tail $pin]]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-        lappend nets [$iterm getNet]
-      }
-    }
-  }
-  if {$attempt > 1 || $nets eq ""} {
-    set nets [$block getNets]
-  }
+proc unroute_signal_nets {nets} {
   set count 0
   foreach net [lsort -unique $nets] {
     if {[signal_net $net] && [$net getWire] ne "NULL"} {
@@ -388,15 +361,67 @@ for {set attempt 1} {1} {incr attempt} {
       incr count
     }
   }
-  puts "eco: detailed route stopped on DRT-1231, $count more nets unrouted, routing again"
+  return $count
 }
-set markers 0
-if {[file exists $out/${eco_to}_drc.rpt]} {
-  set handle [open $out/${eco_to}_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type} [read $handle]]
-  close $handle
+proc eco_detailed_route {name} {
+  global out eco_to block route_options
+  for {set attempt 1} {1} {incr attempt} {
+    file delete $out/${eco_to}_drt.log
+    set command [list detailed_route -output_drc $out/${eco_to}_drc.rpt -verbose 1 {*}$route_options]
+    if {![catch {tee -file $out/${eco_to}_drt.log $command} message]} {
+      break
+    }
+    set handle [open $out/${eco_to}_drt.log]
+    set text [read $handle]
+    set pins [concat [regexp -all -inline {DRT-1231\][^\n]* for (\S+) \(} $text] \
+      [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]]
+    close $handle
+    if {$pins eq "" || $attempt > 2} {
+      error $message
+    }
+    set nets {}
+    foreach {line pin} $pins {
+      set inst [$block findInst [file dirname $pin]]
+      if {$inst ne "NULL"} {
+        set iterm [$inst findITerm [file tail $pin]]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+          lappend nets [$iterm getNet]
+        }
+      }
+    }
+    if {$attempt > 1 || $nets eq ""} {
+      set nets [$block getNets]
+    }
+    set count [unroute_signal_nets $nets]
+    puts "eco: $name detailed route stopped on DRT-1231, $count more nets unrouted, routing again"
+  }
+  set markers 0
+  if {[file exists $out/${eco_to}_drc.rpt]} {
+    set handle [open $out/${eco_to}_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type} [read $handle]]
+    close $handle
+  }
+  return $markers
 }
-puts "eco: detailed route done in [expr {[clock seconds] - $start}] s, $markers DRC markers"
+set start [clock seconds]
+set markers [eco_detailed_route incremental]
+puts "eco: incremental detailed route done in [expr {[clock seconds] - $start}] s, $markers DRC markers"
+
+# Route every signal net again where the incremental route left markers
+# On the top (run top-route-seventh), the incremental route stopped at 102
+# markers from its third pass to its 24th, shorts between the new buffers'
+# nets and the readout's write words in the strip, which it could not rip
+# up. The stage then unroutes every signal net, routes the die globally
+# again and routes it in detail from those guides, as the route stage does.
+if {$markers > 0 && ![info exists route_passes]} {
+  file copy -force $out/${eco_to}_drc.rpt $out/${eco_to}_drc_incremental.rpt
+  set count [unroute_signal_nets [$block getNets]]
+  puts "eco: $count signal nets unrouted after $markers markers, routing the die again"
+  set start [clock seconds]
+  global_route -guide_file $out/${eco_to}.guide -congestion_report_file $out/${eco_to}_congestion_full.rpt
+  set markers [eco_detailed_route full]
+  puts "eco: full detailed route done in [expr {[clock seconds] - $start}] s, $markers DRC markers"
+}
 
 # Require a clean route
 # A level that stops its routing after a set number of passes keeps the
