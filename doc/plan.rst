@@ -621,7 +621,7 @@ The counts below come from yosys with the RVT Liberty, before scan.
      - 1,168
    * - Top's own logic
      - 14,000
-     - 39,316 (39,795 with the mapping below)
+     - 39,316 (39,703 with the mapping and the change below)
      -
 
 The top's own logic comes out at more than twice its estimate of 14,000
@@ -647,7 +647,12 @@ The flow now maps the top's logic in one round of ABC and the readout's in
 the three rounds of the lane's script, since three rounds everywhere left
 the top's adds and counters as ripples and one round everywhere crowded
 the readout's output buffer (run top-route-seventh). That mapping gives
-39,795 cells and 5,760 um2 with the same 10,785 flops.
+39,795 cells and 5,760 um2 with the same 10,785 flops. The readout's last
+index register then came out of the RTL, since its decrement stood behind
+the slot selection on the top's worst setup path; the scheduler's shot
+count lost its decrement in the same way. With that change the top has
+39,703 cells and 10,774 flops (run top-route-eighth). The readout's row
+above predates the change, which takes 11 flops from it.
 
 Lane outline
 ~~~~~~~~~~~~
@@ -844,38 +849,40 @@ set in derated terms.
      - The lane's slow view
    * - Top sinks, shift mode
      -
-     - 458.8 to 484.2
-     - Lanes at pin plus 125.2, balance rounds done
+     - 519.3 to 540.8
+     - Lanes at pin plus 125.2, result registers less 40, balance rounds done
    * - hclk sinks, shift mode
      -
-     - 463.5 to 475.0
-     - Brought to the core tree's target of 478.4
+     - 521.3 to 533.1
+     - Brought to the core tree's target of 537.1
    * - Skew, top, shift mode
      - 25
-     - 25.4
+     - 21.5
      - Latest to earliest sink, midway arrivals
    * - Skew, total
      - 100
-     - 106.9
-     - Flat, latest late to earliest early arrival
+     - 125.9
+     - Flat, latest late to earliest early arrival (open)
    * - Insertion, latest late
      - 595
-     - 399.8
-     - Flat, lane[4]'s register block
+     - 479.2
+     - Flat, bank 6's result registers
 
-The shift-mode rows come from the clock stage of run top-route-third, at SS
+The shift-mode rows come from the clock stage of run top-route-eighth, at SS
 with propagated clocks on placement parasitics, before routing, with the
-lane's views from before the ECO of run lane-route-seventh; they are the
-balance routine's own figures after its last round, where ``scan_clk``
-reaches every sink of both trees. The total skew and the insertion come
-from the flat check on that run's routed top and the lane's netlist and
-parasitics of run lane-route-seventh. The latest sinks are the lane[4]
-register block's and the earliest the top's alignment registers of lane 7;
-which part of the lane's path, the trunk or the lane's own tree, makes it
-the latest was not yet read. The figures are
-estimates, because the SRAM has a typical view only. Once the cells from
-the clock ports to the test clock muxes were resized, the sinks' mean
-arrival in shift mode fell from 537.3 ps to 436.0 ps.
+lane's views of run lane-route-eighth; they are the balance routine's own
+figures after its last round, where ``scan_clk`` reaches every sink of both
+trees. The balance counts each bank's result registers 40 ps early, since
+the tree aims them that much after the others for the setup of their
+saturating add (the reason stands in the top's clock stage). The total skew and the insertion come from the flat check on
+that run's routed top and the lane's netlist and parasitics of run
+lane-route-eighth. The latest sinks are bank 6's result registers (479.2 ps
+late), the earliest bank 7's port data registers (353.3 ps early): the
+40 ps of useful skew, the derates' 45 ps and the remaining 41 ps of spread in the
+balanced tree make up the 125.9 ps, which misses the budget. The figures
+are estimates, because the SRAM has a typical view only. Once the cells
+from the clock ports to the test clock muxes were resized, the sinks' mean
+arrival in shift mode fell from 537.3 ps to 436.0 ps (run top-route-third).
 
 A 25 fF SRAM clock pin on a shared leaf would slow that leaf by 12 to 32 ps,
 so each pair's leaf is added to the register tree after the tree is built.

@@ -369,3 +369,23 @@ without macros, as OpenROAD reports it after the stage.
      - 0 (router), DRC passed
      - 7,574 (sign-off)
      - `Top route, seventh pass <top-route-seventh.rst>`_
+   * - top-route-eighth
+     - avg_top
+     - routed, ECO routed clean, final; SIGNOFF PASS (with the lane's sign-off run again)
+     - +1.2 (sign-off)
+     - 0 (sign-off)
+     - +0.3 (sign-off)
+     - 0
+     - 0 (router), DRC passed
+     - 7,631 (sign-off)
+     - `Top route, eighth pass <top-route-eighth.rst>`_
+   * - top-route-eighth, point pipeline fence
+     - avg_top
+     - global route (repair), stopped at detailed routing
+     - -13.8 (global route)
+     - not read
+     - +7.3 (global route, all corners)
+     - 0
+     - not run
+     - not read
+     - `Top route, eighth pass <top-route-eighth.rst>`_
