@@ -389,3 +389,13 @@ without macros, as OpenROAD reports it after the stage.
      - not run
      - not read
      - `Top route, eighth pass <top-route-eighth.rst>`_
+   * - top-route-ninth, point pipeline fence and delay cells on the converter inputs
+     - avg_top
+     - routed, ECO routed clean, final; SIGNOFF FAIL (core_clk port skew 46.5 ps against 44.4 ps at SS)
+     - +0.8 (sign-off)
+     - 0 (sign-off)
+     - +0.7 (sign-off)
+     - 0
+     - 0 (router), DRC passed
+     - not read
+     - `Top route, ninth pass <top-route-ninth.rst>`_

@@ -77,7 +77,10 @@ derate.
   shift-mode port, and each lane's capture leaf, behind the lane's clock
   mux, is clocked after it, with 5% of derate each way on about 300 ps of
   unshared tree. Sign-off does not see these paths: in shift mode the lane
-  views' converter arcs hang on `rx_fclk`, which shift mode holds idle.
+  views' converter arcs hang on `rx_fclk`, which shift mode holds idle. In
+  run top-route-ninth, two delay cells on each converter data input made
+  flat timing pass (16 of 16), but took the capture setup slack from 251.4
+  to 54.2 ps at SS; one cell would cost about half that.
 - Flat core_clk spread 125.9 ps against 100 ps (run top-route-eighth). The
   latest sinks are the banks' result registers, which the tree aims 40 ps
   after the others for the setup of their saturating add; on the global
@@ -85,9 +88,14 @@ derate.
   aim cannot simply be dropped.
 - The point pipeline (`u_sum`'s point add, the phase stage and the capture
   registers) stands in the strip, each stage spread over about 200 um, and
-  its add is the top's worst path (+1.2 ps after the ECO). A fence for it
-  took the setup after repair on the global routes from -54.5 to -13.8 ps
-  in a trial (run top-route-eighth's record), which has not been routed.
+  its add is the top's worst path (+1.2 ps after the ECO). Run
+  top-route-ninth gave it a fence of its own (setup after repair on the
+  global routes -6.4 ps against -54.5 ps, routed -16.9 against -49.2 ps),
+  and with the converter delay cells above it failed sign-off only on
+  core_clk port skew: 3 of 174 port registers, the readout's `dma_slot`
+  among them, up to 46.5 ps after the port registers' mean against 44.4 ps.
+  Its flow change stands in runs/top-route-ninth/flow.patch; the project
+  does not hold it yet.
 - The lanes' `scan_out` reaches the next top register through a lane view
   that times it from `rx_fclk`, which shift mode holds idle, so those eight
   links have no shift-mode launch at the top. The functional mode bounds
