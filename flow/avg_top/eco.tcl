@@ -1,7 +1,11 @@
 # avg_top ECO settings
 
-# Repair to zero slack
-set eco_setup_margin 0
+# Repair setup to 5 ps and hold to zero slack
+# The changed nets' routes differ from the repair's estimate: in run
+# release-1.0, a repair to zero read +0.5 ps on the estimate and -37.2 ps
+# once routed and extracted. The margin and the further rounds (flow.mk)
+# take up that difference.
+set eco_setup_margin 5
 set eco_hold_margin 0
 
 # Repair slew and load to 10% under their limits
