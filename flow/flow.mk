@@ -66,7 +66,7 @@ $(2)-route: $(2)-cts
 $(2)-eco: $(2)-route
 	@$(FLOW_STAGE) $$($(3)_DIR)/5_eco.odb $$($(3)_DIR)/logs/5_eco.log \
 	  $$($(3)_DIR)/5_route.odb $$($(3)_DIR)/5_route.spef $$($(3)_SDC) $$($(3)_MACROS) flow/common/load.tcl flow/common/kit.tcl \
-	  flow/common/eco.tcl flow/common/report.tcl flow/$(1)/setup.tcl $(wildcard flow/$(1)/route.tcl flow/$(1)/hold.tcl) flow/$(1)/eco.tcl -- \
+	  flow/common/eco.tcl flow/common/report.tcl flow/$(1)/setup.tcl $(wildcard flow/$(1)/route.tcl flow/$(1)/hold.tcl) flow/$(1)/eco.tcl $(wildcard flow/$(1)/eco_swap.tcl) -- \
 	  sh -c 'env $$($(3)_ENV) FLOW_TARGET=$(2)-eco FLOW_ECO_MODE=func FLOW_ECO_TO=5_eco_func \
 	    $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/common/eco.tcl$$($(3)_ECO_ROUNDS) && \
 	  env $$($(3)_ENV) FLOW_TARGET=$(2)-eco FLOW_ECO_MODE=shift FLOW_ECO_FROM=$$($(3)_ECO_LAST) \
@@ -79,19 +79,20 @@ $(2)-final: $(2)-eco
 	  env $$($(3)_ENV) FLOW_FINAL_FROM=5_eco FLOW_TARGET=$(2)-final $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/common/final.tcl
 endef
 
-# Functional ECO rounds after the first, each from the last one's routed and
-# extracted database
-# On the top (run release-1.0), the first round's repair reached +0.5 ps on
-# its estimate of the changed nets and -37.2 ps once they were routed and
-# extracted. Each further round repairs on the extracted parasitics, and
-# passes its database through when nothing is under the margins.
+# ECO passes between the first functional pass and the shift pass
+# The top repeats its functional pass up to three times, each from the last
+# one's routed and extracted database, and then swaps the cells of the paths
+# still under 5 ps of setup slack to SLVT on the routed parasitics
+# (flow/avg_top/eco_swap.tcl). A pass with nothing to do passes its database
+# through.
 space := $(subst ,, )
-eco_func_round = $(space)&& env $($(1)_ENV) FLOW_TARGET=$(2)-eco FLOW_ECO_MODE=func FLOW_ECO_FROM=$(3) FLOW_ECO_TO=$(4) \
-  $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/common/eco.tcl
+eco_pass = $(space)&& env $($(1)_ENV) FLOW_TARGET=$(2)-eco FLOW_ECO_MODE=func FLOW_ECO_FROM=$(4) FLOW_ECO_TO=$(5) \
+  $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) $(3)
 LANE_ECO_ROUNDS :=
 LANE_ECO_LAST := 5_eco_func
-TOP_ECO_ROUNDS = $(call eco_func_round,TOP,top,5_eco_func,5_eco_func2)$(call eco_func_round,TOP,top,5_eco_func2,5_eco_func3)
-TOP_ECO_LAST := 5_eco_func3
+TOP_ECO_ROUNDS = $(call eco_pass,TOP,top,flow/common/eco.tcl,5_eco_func,5_eco_func2)$(call \
+  eco_pass,TOP,top,flow/common/eco.tcl,5_eco_func2,5_eco_func3)$(call eco_pass,TOP,top,flow/avg_top/eco_swap.tcl,5_eco_func3,5_eco_swap)
+TOP_ECO_LAST := 5_eco_swap
 
 # Scripts that a level's clock stage sources besides its own
 TOP_CTS_SCRIPTS := scripts/scan_reorder.tcl
