@@ -79,19 +79,18 @@ $(2)-final: $(2)-eco
 	  env $$($(3)_ENV) FLOW_FINAL_FROM=5_eco FLOW_TARGET=$(2)-final $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/common/final.tcl
 endef
 
-# ECO passes between the first functional pass and the shift pass
-# The top repeats its functional pass up to three times, each from the last
-# one's routed and extracted database, and then swaps the cells of the paths
-# still under 5 ps of setup slack to SLVT on the routed parasitics
-# (flow/avg_top/eco_swap.tcl). A pass with nothing to do passes its database
-# through.
+# ECO passes between the functional pass and the shift pass
+# The top swaps the cells of the paths still under 5 ps of setup slack to
+# SLVT on the routed parasitics (flow/avg_top/eco_swap.tcl). Further
+# functional rounds made the top worse: each reroutes the nets that it
+# changes, and in run release-1.0 those routes came out far slower than the
+# repair's estimate.
 space := $(subst ,, )
 eco_pass = $(space)&& env $($(1)_ENV) FLOW_TARGET=$(2)-eco FLOW_ECO_MODE=func FLOW_ECO_FROM=$(4) FLOW_ECO_TO=$(5) \
   $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) $(3)
 LANE_ECO_ROUNDS :=
 LANE_ECO_LAST := 5_eco_func
-TOP_ECO_ROUNDS = $(call eco_pass,TOP,top,flow/common/eco.tcl,5_eco_func,5_eco_func2)$(call \
-  eco_pass,TOP,top,flow/common/eco.tcl,5_eco_func2,5_eco_func3)$(call eco_pass,TOP,top,flow/avg_top/eco_swap.tcl,5_eco_func3,5_eco_swap)
+TOP_ECO_ROUNDS = $(call eco_pass,TOP,top,flow/avg_top/eco_swap.tcl,5_eco_func,5_eco_swap)
 TOP_ECO_LAST := 5_eco_swap
 
 # Scripts that a level's clock stage sources besides its own
