@@ -17,8 +17,8 @@ Readout.
 
 A finding breaks function when a case gives a wrong result or hangs, misses a
 target when one of the specification's targets fails, and costs margin when
-the target is met with little or none to spare. Bench runs are named by their
-plusargs.
+the target is met with little or none to spare. Testbench runs are named by
+their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -132,8 +132,8 @@ plusargs.
      - No change. Those blocks are balanced to this block's measured
        insertion, which the hand-off states. The port registers stay at the
        mean arrival and the constraints count from it.
-     - Measured insertion in the integration notes, and the clocks and
-       constraints checks of sign-off
+     - Measured insertion in *Taaffeite-AVG integration notes*, section
+       Ports and budgets, and the clocks and constraints checks of sign-off
    * - R11
      - Frames every 100 cycles and an NCO step of 1/64 turn per cycle. The
        phase reaches 100/64 = 1.5625 turns at the next frame, and a reload on
@@ -153,8 +153,8 @@ plusargs.
        next frame, at least 64 points away from the rest.
      - Breaks function
      - Words before a lane's frame-flagged word are dropped. If the eight
-       frame-flagged words are not all in within 8 cycles of the first, the
-       top empties all queues, counts ``ALIGN_RETRIES`` and waits for the
+       frame-flagged words are not all in within 7 cycles of the first (the
+       queues are 8 deep), the top empties all queues, counts ``ALIGN_RETRIES`` and waits for the
        next frame.
      - ``+test=align_retry``
    * - R13
@@ -253,7 +253,7 @@ plusargs.
        through a register above its pair of banks and one on its side. No
        stage has a wire longer than about 100 um, and a request still reaches
        its read cycle 3 cycles after it is made.
-     - Setup at SS in the next routed run of the top. The bench on the
+     - Setup at SS in the next routed run of the top. The testbench on the
        restructured readout (12 runs) for function.
    * - R23
      - The readout of R22 with the first readout's 9 credits. A request now
@@ -264,4 +264,4 @@ plusargs.
      - 10 credits and a 9-entry skid buffer, which holds the 10 words that
        the credits allow while ``dma_ready`` is low.
      - ``+test=backpressure`` (records read against a stall, with the buffer
-       full). The rate itself is not measured by the bench.
+       full). The testbench measures the rate as ``readout_words_per_kcycle``.

@@ -10,10 +10,10 @@ connect, time and test it. The ports and their behaviour are specified in
 *Taaffeite-AVG interface*, and the reasons for the sizes below in
 *Taaffeite-AVG plan*.
 
-Note that the block is not signed off. The figures below come from the
-routed tops of runs top-route-second and top-route-third and the lanes of
-runs lane-route-fifth and lane-route-seventh, each named where it is quoted
-as in the project's runs table, and the open items are listed at the end.
+Note that the top is not signed off. The figures below come from the
+release run (run release-1.0 in the project's runs table), in which the
+lane gave SIGNOFF PASS and the top failed on setup at SS by 26.4 ps on one
+endpoint. The open items are listed at the end.
 
 Hand-off views
 --------------
@@ -72,7 +72,7 @@ Outline and pins
    * - Item
      - Value
    * - Outline
-     - 399.744 x 227.4 um, in R0
+     - 399.744 x 221.34 um (88,479 um2), in R0
    * - Lane pitch
      - 49.968 um, which is 347 tracks of the 0.144 um M3 and M5 pitch
    * - Lane row
@@ -113,6 +113,9 @@ converter's own output pins must repeat this pattern: 14 pins at 0.96 um in
 the order above, and the groups at exactly 49.968 um from one lane to the
 next, lane 0 at the west. The routes from the converter then have the same
 length and layer for every lane, which the capture window depends on.
+Each converter pin drives one ``BUFx4f_ASAP7_75t_L`` in a row at
+y = 1.35 um, straight below its lane pin and at the same place under every
+lane, so every converter output sees the same load.
 
 Ports and budgets
 -----------------
@@ -175,11 +178,15 @@ converter lanes are timed at the pins against their own forwarded clock.
      -
 
 Every input is timed with a BUFx4 driver and every output with a 5 fF load.
-The mean ``core_clk`` insertion that the pulse programmer and DMA engine are
-balanced to is written into ``avg_top_insertion.txt``. For the routed top of
-run top-route-second it is 326.4 ps at SS, counted from the ``core_clk`` pin
-with no driving cell. Their registers' clock must therefore arrive 326.4 ps
-after the edge at the block's ``core_clk`` pin.
+The pulse programmer and the DMA engine are balanced to the mean
+``core_clk`` arrival at the block's 174 ``core_clk`` port registers, which is
+403.3 ps at SS in the release run, counted from the ``core_clk`` pin with no
+driving cell. Their registers' clock must therefore arrive 403.3 ps after
+the edge at the block's ``core_clk`` pin. The AHB-Lite master is balanced in
+the same way to the mean ``hclk`` arrival at the 81 ``hclk`` port registers,
+516.7 ps at SS. ``avg_top_insertion.txt`` gives the mean arrival over all the
+top's registers (381.9 ps at SS in the release run), which the lane's own
+file gives for the lane (125.2 ps).
 
 Timing models
 ~~~~~~~~~~~~~
@@ -201,9 +208,9 @@ covers the model's interpolation over the load on its outputs. The check
 judges the nominal arcs and shows the derated ones. ``make
 handoff-check-fail`` writes the SS model again with the driving cell left on
 every clock port and must see the check fail. The figures below are from the
-routed top of run top-route-second.
+release run.
 
-.. list-table:: Top model against the top's own timing at SS (run top-route-second, ps)
+.. list-table:: Top model against the top's own timing at SS (run release-1.0, ps)
    :header-rows: 1
 
    * - Group
@@ -214,95 +221,97 @@ routed top of run top-route-second.
      - Margin to keep
    * - Pulse programmer
      - Setup
-     - -119.7
-     - -119.7
-     - -95.3
-     - 24.4
+     - -89.0
+     - -89.0
+     - -60.1
+     - 28.9
    * - Pulse programmer
      - Hold
-     - 224.9
-     - 224.9
-     - 246.4
-     - 21.5
+     - 236.8
+     - 236.7
+     - 263.6
+     - 26.9
    * - ``dma_ready``
      - Setup
-     - 103.0
-     - 103.0
-     - 138.6
-     - 35.6
+     - 32.2
+     - 32.2
+     - 69.1
+     - 36.9
    * - ``dma_ready``
      - Hold
-     - 216.8
-     - 216.8
-     - 238.2
-     - 21.3
+     - 251.1
+     - 251.1
+     - 277.3
+     - 26.3
    * - DMA outputs
      - Clock to output, late
-     - 660.5
-     - 660.3
-     - 693.5
-     - 0.2
+     - 741.1
+     - 740.8
+     - 778.2
+     - 0.4
    * - DMA outputs
      - Clock to output, early (hold)
-     - 432.3
-     - 453.8
-     - 410.7
-     - 20.4
+     - 501.1
+     - 525.4
+     - 476.0
+     - 23.1
    * - AHB-Lite inputs
      - Setup
-     - 401.5
-     - 401.5
-     - 435.7
-     - 34.2
+     - 39.5
+     - 39.5
+     - 78.1
+     - 38.6
    * - AHB-Lite inputs
      - Hold
-     - 205.9
-     - 205.9
-     - 233.4
-     - 27.5
+     - 348.4
+     - 348.4
+     - 381.6
+     - 33.2
    * - AHB-Lite outputs
      - Clock to output, late
-     - 680.0
-     - 678.9
-     - 714.0
-     - 1.2
+     - 883.2
+     - 881.8
+     - 927.3
+     - 1.4
    * - AHB-Lite outputs
      - Clock to output, early (hold)
-     - 446.9
-     - 467.5
-     - 424.5
-     - 19.6
+     - 753.1
+     - 783.3
+     - 715.5
+     - 28.7
    * - Converter lane, each of eight
      - Setup
-     - 5.9
-     - 5.9
-     - 6.0
-     - 0.1
+     - 7.8
+     - 7.8
+     - 9.6
+     - 1.7
    * - Converter lane, each of eight
      - Hold
-     - 36.1
-     - 36.1
-     - 36.2
-     - 0.1
+     - 32.0
+     - 32.0
+     - 33.8
+     - 1.8
 
-The model's column is read without derates, and the derated columns of the
-check add 5% to the model's clock-to-output arcs as your chip timing will.
-All 24 judged arcs lie within 1.1 ps of the top's nominal timing. The margin
-is the amount by which the model is optimistic against the derated timing
-that sign-off reads, and you must keep it as extra setup or hold on that
-group when you time the chip with the model. The converter lanes need almost none,
-because their paths run almost entirely inside the lanes, whose own models
-carry no derates either.
+The model's column is read without derates, and the derated column of the
+outputs adds 5% to the model's clock-to-output arcs as your chip timing
+will. All 24 judged arcs lie within 1.4 ps of the top's nominal timing. The
+early clock to output is shown but not judged, because the model has one
+clock-to-output arc for each output, the late one, which also serves hold.
+The margin is the amount by which the model is optimistic against the
+derated timing that sign-off reads, and you must keep it as extra setup or
+hold on that group when you time the chip with the model. The converter
+lanes need almost none, because their paths run almost entirely inside the
+lanes, whose own models carry no derates either.
 
-At FF, where hold is signed off, all 24 judged arcs again lie within
-1.2 ps of the top's nominal timing, and the margins are smaller: 13.1 ps of
-hold on the pulse programmer, 13.2 ps on ``dma_ready``, 15.8 ps on the
-AHB-Lite inputs, and 9.7 ps and 9.8 ps of output hold on the DMA and
-AHB-Lite outputs.
+At FF, where hold is signed off, all 24 judged arcs again lie within 1.1 ps
+of the top's nominal timing, and the margins are smaller: 15.9 ps of hold on
+the pulse programmer, 15.6 ps on ``dma_ready``, 19.9 ps on the AHB-Lite
+inputs, and 9.3 ps and 13.3 ps of output hold on the DMA and AHB-Lite
+outputs.
 
-With the driving cell left on the clock ports, the SS check fails on 8 of
-the 24 arcs. Every ``core_clk`` arc moves by 20.3 ps, every ``hclk`` arc by
-14.4 to 15.6 ps, and the ``rx_fclk`` arcs by 1.7 ps.
+With the driving cell left on the clock ports, the SS check fails on all 24
+arcs. Every ``core_clk`` arc moves by 21.2 to 21.5 ps, every ``hclk`` arc by
+20.5 to 21.9 ps, and the ``rx_fclk`` arcs by 5.7 to 6.4 ps.
 
 Clocks
 ------
@@ -318,23 +327,28 @@ Clocks
    * - ``core_clk``
      - 888.9 ps
      - North edge, centre
-     - 399.8 ps at most over 23,539 sinks, flat with derates (run top-route-third)
-     - 106.9 ps, against 100 ps (open)
+     - 403.3 ps mean at the 174 port registers; 479.5 ps at most over
+       23,528 sinks, flat with derates
+     - Port skew 16.4 ps (44.4 ps allowed); flat spread 125.4 ps against
+       100 ps (open)
    * - ``rx_fclk[k]``
      - 888.9 ps, any phase
      - South edge, below lane k
-     - 67.7 to 80.2 ps (39.6 to 46.7 ps at FF), run top-route-third
+     - 67.7 to 80.2 ps at the capture flops (39.6 to 46.7 ps at FF)
      - Capture spread 0.9 ps at SS and FF
    * - ``hclk``
      - 2.5 ns
      - East edge
-     - not recorded
-     - Port skew 127.8 ps, against 125 ps (open)
+     - 516.7 ps mean at the 81 port registers
+     - Port skew 8.9 ps (125 ps allowed)
    * - ``scan_clk``
      - 10 ns, shift only
      - West edge
-     - not recorded
-     -
+     - 485.4 ps mean over the 10,774 top registers in shift mode
+     - Port skew 42.6 ps (500 ps allowed)
+
+Every figure is from run release-1.0 at SS. Clock slew is at most 51.0 ps
+at TT on the top's register clock pins, against 60 ps.
 
 The four functional clocks are asynchronous to each other. Each
 ``rx_fclk[k]`` shares the reference of ``core_clk`` but has an unknown
@@ -350,15 +364,17 @@ that selects ``scan_clk``. Inside each lane a second mux replaces
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS`` at 0.63 V (SS). Its pins
-are the 37 pairs of M7 straps of its grid, upright, 0.544 um wide, from
-y = 2.151 um to the top of the core at about 226.3 um. The pairs repeat every
-10.8 um, each ``VSS`` strap 0.768 um west of its ``VDD`` strap, with the
-first ``VSS`` strap at x = 6.208 um and the first ``VDD`` strap at
-x = 6.976 um. You must connect your M8
-grid to every M7 strap, with vias along the whole height of the block. The
-drop that sign-off measured came from supplies taken on the M7 pin shapes
-themselves, so your grid above them must add little.
+The block has one supply pair, ``VDD`` and ``VSS`` (0.63 V at SS, 0.7 V at
+TT). Its pins are the M7 straps of its grid, upright and 0.544 um wide, in
+pairs at a pitch of 5.4 um with each ``VSS`` strap 0.768 um west of its
+``VDD`` strap. The first ``VSS`` strap lies at x = 3.52 um and the first
+``VDD`` strap at x = 4.288 um. There are 76 ``VSS`` and 75 ``VDD`` pins. All
+but two of each run from y = 1.071 um to y = 220.059 um. The pairs at
+x = 49.4 um and x = 249.3 um stop at y = 144.696 um, below the SRAM row. You
+must connect your M8 grid to every M7 strap, with vias along the whole
+height of the block. Sign-off took the supplies on the M7 pin shapes
+themselves, so the drop of your grid down to them comes on top of the
+figures below.
 
 The 3% limit on static drop is shared out between the levels, because the
 drops add.
@@ -373,19 +389,25 @@ drops add.
    * - Inside a lane
      - 1%
      - 6.3 mV
-     - 0.37% (run lane-route-fourth)
+     - 0.32% on ``VSS``, 0.26% on ``VDD``
    * - Top, pins to lane and SRAM pins
      - 2%
      - 12.6 mV
-     - 1.03% on ``VSS``, 1.15% on ``VDD``, lanes included (run top-route-third)
+     - 1.15% on ``VSS``, 1.09% on ``VDD``, lanes included
    * - Your grid, to the block's pins
      - none left
      -
      -
 
-In the sustained workload the block draws 117.07 mW in all (run
-top-route-third), with each lane at 14.73 mW (run lane-route-seventh) and
-each SRAM taken at 2.5 mW. The SRAM figure is an assumption, not a measurement.
+Sign-off solves the drop at TT (0.7 V) with the sustained workload's power,
+so the measured figures are shares of 0.7 V, from run release-1.0. The drop
+map of each net is in that run's record.
+
+In the sustained workload the block draws 234.9 mW at TT (run release-1.0).
+The eight lanes take 117.8 mW (14.73 mW each, from the lane's own
+sign-off), the top's cells and the SRAMs' Liberty power 77.1 mW, and a
+further 2.5 mW is assumed for each of the sixteen SRAMs (40 mW). The SRAM
+figures are estimates, not measurements.
 
 Scan
 ----
@@ -404,10 +426,12 @@ Scan
    * - ``scan_in[k]``, ``scan_out[k]``
      - Chain k, which passes through lane k
 
-There are eight chains. Each holds 3,144 or 3,145 flops, its lane's 1,839
-included, and two or three lockup latches, placed wherever the chain passes
-from one clock tree to another. Every chain shifted intact through the
-routed netlists of both levels in run top-route-second.
+There are eight chains. Each holds 3,185 or 3,186 flops, its lane's 1,839
+included, and one or two lockup latches, placed wherever the chain passes
+from one clock tree to another. The flops are SDFH cells with only an
+inverted output, so every chain inverts each bit once per flop. Every chain
+shifted intact through the routed netlists of both levels in run
+release-1.0.
 
 To enter scan mode, you stop your functional traffic, set ``scan_mode`` to
 1 while ``scan_en`` is 0, and then start ``scan_clk``. You shift with
@@ -468,12 +492,10 @@ worst setup and hold slack of its 13 capture flops, the spread of their
 data-to-clock arrival late and early (the lane's skew, limited to 40 ps by
 the specification), the skew of ``rx_fclk`` across them and the range of
 ``rx_fclk`` insertion to them. The table is generated by ``make
-handoff-lane-table`` from the lane table check of ``make checks``. The
-figures below come from run top-route-third, with the lane of run
-lane-route-seventh, which is not a release run; they must be replaced from
-the release run. Every row meets the lane targets.
+handoff-lane-table`` from the lane table check of ``make checks`` on the
+release run (run release-1.0). Every row meets the lane targets.
 
-.. Generated by flow/handoff/lane_table.py from build/checks_topdev/lane_table.csv, run top-route-third
+.. Generated by flow/handoff/lane_table.py from build/checks/lane_table.csv, run release-1.0
 
 .. list-table::
    :header-rows: 1
@@ -618,16 +640,21 @@ the release run. Every row meets the lane targets.
 Open items
 ----------
 
-* The block is not signed off. The top's last whole sign-off run (run
-  top-route-third) failed on setup (-44.0 ps at SS in a bank's saturating
-  add, -4.4 ps on ``dma_valid``), 5 slew pins, three ``scan_out`` ports
-  without a buffer and 112 untapped wells in the converter port buffers'
-  row. Later builds of the top stop short of detailed routing (runs
-  top-route-fourth and top-route-fifth).
-* The flat ``core_clk`` spread at the registers is 106.9 ps, against 100 ps
-  (run top-route-third).
+* The top is not signed off. In the release run it misses setup at SS by
+  26.4 ps on one endpoint (``u_sum.point_i[22]``), in the point add, whose
+  cells the global placer spreads over about 200 um of the north strip.
+  Every other sign-off check of the top passes.
 * In shift mode the converter inputs miss hold into the lanes' capture
-  flops by up to 19.3 ps at FF in flat timing (run top-route-third), with a
-  minimum input delay of 0 from the top registers' mean scan clock arrival.
+  flops by up to 21.7 ps at SS and 26.6 ps at FF in flat timing, with a
+  minimum input delay of 0 from the top registers' mean ``scan_clk``
+  arrival. Sign-off of the top does not see these paths, because the
+  lane's model times the converter inputs against ``rx_fclk``, which shift
+  mode holds idle. When you time shift mode at the chip level, give these
+  inputs at least 27 ps of hold beyond that minimum delay.
+* The flat ``core_clk`` spread at the registers is 125.4 ps, against 100 ps.
+  Of it, 40 ps is the useful skew of the banks' result registers.
+* The lanes' ``scan_out`` is timed in the lane's model from ``rx_fclk``, so
+  the eight links from a lane's chain end to the next top register have no
+  shift-mode launch at the top. Their functional timing bounds them to one
+  period.
 * The timing models carry no on-chip variation (`Timing models`_).
-* ``hclk`` and ``scan_clk`` insertion are not recorded.

@@ -133,7 +133,7 @@ Ports of avg_top
      - in
      - 8
      - ``scan_clk``
-     - Chain inputs; chain k passes through lane k
+     - Chain inputs. Chain k passes through lane k
    * - ``scan_out``
      - out
      - 8
@@ -173,7 +173,7 @@ Ports of avg_lane
      - in
      - 1
      -
-     - Core clock; carries ``scan_clk`` in scan mode
+     - Core clock, which carries ``scan_clk`` in scan mode
    * - ``rst_n``
      - in
      - 1
@@ -278,9 +278,10 @@ Alignment recovery
   delivers an invalid word before the release, the top empties all eight
   queues, counts a retry in ``ALIGN_RETRIES`` and waits for the next frame. A
   lane that is 8 or more cycles late opens a second attempt with its own
-  frame-flagged word, so such a frame counts two retries. Once aligned, every cycle must bring a valid word from
-  every lane and equal frame flags from all eight. Otherwise the top sets
-  ``STATUS.ALIGN_LOST``, leaves the aligned state and hunts again.
+  frame-flagged word, so such a frame counts two retries. Once aligned, every
+  cycle must bring a valid word from every lane and equal frame flags from all
+  eight. Otherwise the top sets ``STATUS.ALIGN_LOST``, leaves the aligned
+  state and hunts again.
 
 Shots and slots
 ---------------
@@ -338,10 +339,10 @@ on meanwhile without loss.
 
 If the stream loses alignment while a shot runs, the shot runs to its end with
 zero points in place of the missing ones and ``STATUS.STREAM_LOST`` is set.
-Software must discard that record.
+You must discard that record.
 
-Requests that meet
-------------------
+Conflicts and special cases
+---------------------------
 
 .. list-table::
    :header-rows: 1
@@ -380,8 +381,9 @@ Requests that meet
      - The transfer is not answered. A write whose data phase had begun one
        ``hclk`` cycle or more before ``hresetn`` was sampled low lands whole,
        with its own address and data. One cut in its first data-phase cycle
-       is dropped. No other value is ever written. A transfer started after ``hresetn`` is released is
-       held in wait states until the crossing is idle and is then served.
+       is dropped. No other value is ever written. A transfer started after
+       ``hresetn`` is released is held in wait states until the crossing is
+       idle and is then served.
    * - Lane FIFO start
      - The read side waits until the write side's ready flag has crossed and
        it sees four entries, then reads one word every cycle.
@@ -401,8 +403,8 @@ Resets
      - Resets
      - Release
    * - ``core_rst_n``
-     - The core domain, the lanes' core side and, through each lane's own
-       synchronizer, the lanes' rx side. All slots empty, counters 0, lanes
+     - The core domain, the lanes' core side and, through a synchronizer in
+       each lane, the lanes' rx side. All slots empty, counters 0, lanes
        disarmed.
      - The core domain leaves reset 20 cycles after the first edge that
        samples ``core_rst_n`` high (two synchronizer stages and a tail of 18

@@ -6,10 +6,10 @@ digitizer. It takes the eight sub-converter streams of a 9 GS/s
 time-interleaved converter, mixes each to baseband, decimates them by 8 in a
 polyphase filter and accumulates phase-cycled shots into four result slots
 held in sixteen SRAMs. It is built in ASAP7 with a 1.125 GHz core clock
-(888.9 ps) as two levels. The lane partition ``avg_lane`` (about 23,600 cells)
+(888.9 ps) as two levels. The lane partition ``avg_lane`` (24,691 cells at synthesis)
 is hardened once and placed eight times. The top level ``avg_top`` holds the
-lanes, the sixteen ``fakeram_256x64`` macros and about 33,000 cells of its own,
-about 222,000 cells in all before scan.
+lanes, the sixteen ``fakeram_256x64`` macros and 39,703 cells of its own,
+about 237,000 cells in all at synthesis (run top-route-eighth).
 
 The ports, the registers and the outcome of requests that meet are given in
 *Taaffeite-AVG interface* and are not repeated here.
@@ -79,10 +79,9 @@ Section III-E. The mixer forms I = x cos and Q = -x sin.
 
 Each branch is a direct-form FIR with ``LANE_TAPS`` 16-bit coefficients.
 ``LANE_TAPS`` is 5, the value of 3 to 5 whose lane comes nearest the planned
-24,000 cells (`Cell counts`_). Lane k holds
-polyphase component k of the decimating filter, so its coefficients are its
-own. One I and one Q word leave every lane in every core cycle whatever
-``LANE_TAPS`` is.
+24,000 cells (`Cell counts`_). Lane k holds polyphase component k of the
+decimating filter, so its coefficients are its own. One I and one Q word
+leave every lane in every core cycle whatever ``LANE_TAPS`` is.
 
 Top data path
 -------------
@@ -127,11 +126,10 @@ in within 7 cycles of the first, the top empties all eight queues, counts a
 retry in ``ALIGN_RETRIES`` and waits for the next frame. This happens, for
 example, when a frame arrives while some lanes are still starting. The window
 is one less than the queue depth of 8, so no queue overflows while the top
-waits. Once
-aligned, every cycle must bring a valid word and the same frame flag from all
-eight lanes. If not, the top sets ``STATUS.ALIGN_LOST``, leaves the aligned
-state and hunts again. ``STATUS.STREAM_READY`` is 1 only while the stream is
-aligned.
+waits. Once aligned, every cycle must bring a valid word and the same frame
+flag from all eight lanes. If not, the top sets ``STATUS.ALIGN_LOST``, leaves
+the aligned state and hunts again. ``STATUS.STREAM_READY`` is 1 only while
+the stream is aligned.
 
 Memories and address map
 ------------------------
@@ -155,13 +153,13 @@ follows.
      - {Q[31:0], I[31:0]}
 
 Four slots of 1,024 points are 4,096 words, which is exactly 8 banks x 2
-macros x 256 words. The first shot of a record writes its point instead of
-adding it, so no clearing pass is needed.
+macros x 256 words. No clearing pass is needed, because the first shot of a
+record writes its point instead of adding it.
 
 Accumulate loop
 ---------------
 
-Each ``avg_bank`` runs its own read-modify-write loop next to its SRAM pair.
+Each ``avg_bank`` runs a read-modify-write loop next to its SRAM pair.
 A point's read cycle and write cycle are the cycles in which its address and
 enable, and for a write its data, stand at the macro's pins.
 
@@ -247,8 +245,9 @@ and from there to the request register of its bank unit. The word comes back
 from the bank's read register through a register above its pair of banks and
 one on its side to the skid buffer and the DMA port registers at the centre
 of the north edge. Every stage is a register, and no stage has a wire longer
-than about 100 um, so no path crosses more than a quarter of the 400 um die
-in one cycle. The stages of a request made in cycle t are as follows.
+than about 100 um. No path therefore crosses more than a quarter of the
+400 um die in one cycle. The stages of a request made in cycle t are as
+follows.
 
 .. list-table::
    :header-rows: 1
@@ -313,11 +312,12 @@ Each bank unit holds its own copy of the request in ``request_pending`` and
 pair. A side register holds one select bit for each bank of its side and
 loads the row and slot only for a request to that side, which also keeps
 synthesis from merging the two sides' registers into one. Each merge stage
-takes the word of the bank, pair or side whose valid flag is set. One request
-at most is made per cycle, so at most one word reaches a stage in any cycle.
+takes the word of the bank, pair or side whose valid flag is set. At most one
+request is made per cycle, and therefore at most one word reaches a stage in
+any cycle.
 
-Valid and ready
-~~~~~~~~~~~~~~~
+Flow control
+~~~~~~~~~~~~
 
 A request takes a credit in the cycle after it is made and gives it back in
 the cycle after its word is transferred on ``dma_*``. The word can first be
@@ -359,7 +359,7 @@ cycle.
 Results
 ~~~~~~~
 
-The figures below come from the bench on the restructured readout
+The figures below come from the testbench on the restructured readout
 (``signoff run`` with lock, design, bench, coverage and mutants).
 
 .. list-table::
@@ -380,12 +380,13 @@ The figures below come from the bench on the restructured readout
 The mutant that survives holds ``request_side[1].requested`` at 1, so that
 the side's row and slot load in every cycle. A bank reads them only in the
 cycle after its select bit is set, which is always a cycle after a request
-to that side, so no output changes and no test can catch it. The bench
+to that side, so no output changes and no test can catch it. The testbench
 measures the readout's rate over every record of 64 words or more that is
 read with ``dma_ready`` high and no shot running, and fails under one word a
 cycle (``readout_words_per_kcycle``, 1000 in the workload, lengths,
 rx_late_stop and nco_sync runs). With 9 credits in place of 10, the longer
-pipeline sends 9 words in every 10 cycles, and the bench then fails with 901.
+pipeline sends 9 words in every 10 cycles, and the testbench then fails with
+901.
 
 Shots and slot states
 ---------------------
@@ -395,9 +396,9 @@ accepted trigger's shot covers the slot's N consecutive points and starts 4
 cycles after the trigger. If ``pp_trigger`` is sampled at edge e, point 0 of
 the shot is the point that ``avg_accum`` samples at edge e+4. A trigger
 exactly N cycles after the previous accepted one starts on the next point,
-with no gap. A trigger is rejected and
-counted while ``STATUS.STREAM_READY`` is 0, when its shot would overlap the
-running one, and when its slot is full or being read. Triggers are rejected
+with no gap. A trigger is rejected and counted while ``STATUS.STREAM_READY``
+is 0, when its shot would overlap the running one, and when its slot is full
+or being read. Triggers are rejected
 until the stream is aligned because a shot taken before then would accumulate
 words that belong to no frame, or zeros from a lane that has not started.
 
@@ -441,7 +442,7 @@ You reach every register over AHB-Lite on ``hclk``. ``avg_ahb`` holds each
 transfer in wait states and passes it to ``avg_regs`` on ``core_clk`` over a
 four-phase request and acknowledge handshake, with two-flop synchronizers
 each way. ``avg_regs`` holds the control, status, slot and counter registers
-and reaches each lane's registers over the lane's own ``cfg_*`` port.
+and reaches the registers of each lane over that lane's ``cfg_*`` port.
 
 The flops that carry a transfer across (request, address, write data and
 write flag) are not reset by ``hresetn``. A request that has already been
@@ -496,8 +497,8 @@ The table gives what each reset does when it is asserted alone.
 The core and rx reset synchronizers assert asynchronously and release
 synchronously. ``hresetn`` is released synchronously to ``hclk``, as AMBA
 requires, so the AHB side uses it directly as a synchronous reset, timed like
-its other inputs. Every other flop has a synchronous reset, because the kit's
-scan flops have no asynchronous reset.
+its other inputs. Every other flop has a synchronous reset, because the scan
+flops of the PDK have no asynchronous reset.
 
 The last stage of a lane's rx reset synchronizer is both the rx reset and the
 FIFO's ready flag. The flag therefore falls at once when the core reset
@@ -508,7 +509,7 @@ the FIFO underflow, which sets the lane's ``UNDERFLOW`` flag and drops
 lane whose converter clock has not started stays idle, and the top does not
 align until it runs.
 
-Clocks and test
+Clocks and scan
 ---------------
 
 .. list-table::
@@ -535,12 +536,12 @@ The four functional clocks are asynchronous to each other. ``scan_mode``
 drives a clock mux at the roots of ``core_clk`` and ``hclk`` at the top that
 selects ``scan_clk``. Inside each lane a second mux replaces ``rx_fclk`` by
 the lane's ``core_clk`` port, which carries ``scan_clk`` in scan mode. The
-muxes sit behind ``avg_clock_mux``. Clock gates (the kit's ICG behind
-``avg_clock_gate``) cover register groups with a common enable, mainly
+muxes sit behind ``avg_clock_mux``. Clock gates (the ICG cell of the PDK,
+behind ``avg_clock_gate``) cover register groups with a common enable, mainly
 configuration registers and idle bank units, and are held open during
 shift.
 
-Scan uses the kit's SDFH flops, swapped in and stitched by the flow's own
+Scan uses the SDFH flops of the PDK, swapped in and stitched by the flow's own
 script. Each lane has one chain, and top chain k runs from ``scan_in[k]``
 through lane k to ``scan_out[k]``. A lockup latch is placed wherever a chain
 passes from one clock tree to another, at the lane boundary and between a
@@ -570,14 +571,14 @@ macros and their hold buffers, at about 40% density: the port registers that
 drive the macros, the read register that takes their outputs, the last-write
 register and the write queue, which load from and feed the port data. The
 placement fences them into the channel's middle half, and the rest of each
-bank unit's registers into whole rows of the band under its pair. Rows under 14 um beside
-a macro get no taps from the kit's tap script, so the flow's own script
-places taps there. A strip along the north edge holds the readout collection
-and the DMA and pulse programmer pins at the centre, with ``core_clk`` and
-``core_rst_n`` beside them. AHB-Lite is on the east edge and scan on the
-west. Lanes route on M1 to M5 with supply pins on M5. The top routes on M1 to
-M7 and joins the grids of the lanes and SRAMs from M6 and M7, with its own
-supply pins on M7.
+bank unit's registers into whole rows of the band under its pair. Rows
+under 14 um beside a macro get no taps from the tap script of the PDK, and
+the flow's own script places taps there. A strip along the north edge holds
+the readout collection and the DMA and pulse programmer pins at the centre,
+with ``core_clk`` and ``core_rst_n`` beside them. AHB-Lite is on the east
+edge and scan on the west. Lanes route on M1 to M5 with supply pins on M5.
+The top routes on M1 to M7 and joins the grids of the lanes and SRAMs from M6
+and M7, with its own supply pins on M7.
 
 Sizes and margins
 -----------------
@@ -648,9 +649,9 @@ the three rounds of the lane's script, since three rounds everywhere left
 the top's adds and counters as ripples and one round everywhere crowded
 the readout's output buffer (run top-route-seventh). That mapping gives
 39,795 cells and 5,760 um2 with the same 10,785 flops. The readout's last
-index register then came out of the RTL, since its decrement stood behind
-the slot selection on the top's worst setup path; the scheduler's shot
-count lost its decrement in the same way. With that change the top has
+index register then came out of the RTL, because its decrement stood behind
+the slot selection on the top's worst setup path. The scheduler's shot count
+lost its decrement in the same way. With that change the top has
 39,703 cells and 10,774 flops (run top-route-eighth). The readout's row
 above predates the change, which takes 11 flops from it.
 
@@ -692,8 +693,8 @@ the placed lane reads 3,154 / 5,520 = 57.1%.
 The first synthesis at five taps gave 24,933 cells and 3,211 um2, more than
 the estimate. The flow then sized the lane from the scan-swapped area with
 16% growth to routing, which gave 46.08 x 151.2 um, and the routed lane read
-53.0% (run lane-route-fifth). The growth measured on that run was smaller
-than assumed, so the outline is now derived from it.
+53.0% (run lane-route-fifth). Because the growth measured on that run was
+smaller than assumed, the outline is now derived from it.
 
 .. list-table::
    :header-rows: 1
@@ -778,8 +779,8 @@ either side, and holds about 134 um2 at 40%, so about 176 um2 per bank, or
 of the top's logic was estimated at about 4,800 flops, most of them in the
 alignment queues (8 lanes x 8 words x 49 bits), which with their logic is
 about 2,600 um2 in 12 x 400 = 4,800 um2 at 54%. Synthesis gives more flops on
-both counts (`Cell counts`_), so both areas are likely low. They are checked at the first placed
-run of the top.
+both counts (`Cell counts`_), so both areas are likely low. They are
+checked at the first placed run of the top.
 
 The first routed top (run top-route-second) had a die of 399.744 x 227.4 um
 with 151.2 um lanes, an 18.24 um band and an 11.46 um strip. After its tree,
@@ -806,14 +807,15 @@ tree, with the top's placement density at 48%.
      - Eight lane partitions at the 49.968 um pitch
    * - Band
      - 23.76
-     - 21.6 um of rows between 1.08 um halos; 4,450 um2 of cells there
+     - 21.6 um of rows between 1.08 um halos, where 4,450 um2 of cells
        would fill 52%
    * - SRAM row
      - 42
      - Pairs with 12 um channels, 8 um of rows in each
    * - North strip
      - 14.04
-     - 12.96 um of rows above a 1.08 um halo; 2,609 um2 would fill 51%
+     - 12.96 um of rows above a 1.08 um halo, where 2,609 um2 would fill
+       51%
    * - North margin
      - 1.14
      -
@@ -870,16 +872,17 @@ set in derated terms.
 
 The shift-mode rows come from the clock stage of run top-route-eighth, at SS
 with propagated clocks on placement parasitics, before routing, with the
-lane's views of run lane-route-eighth; they are the balance routine's own
+lane's views of run lane-route-eighth. They are the balance routine's
 figures after its last round, where ``scan_clk`` reaches every sink of both
-trees. The balance counts each bank's result registers 40 ps early, since
+trees. The balance counts each bank's result registers 40 ps early, because
 the tree aims them that much after the others for the setup of their
-saturating add (the reason stands in the top's clock stage). The total skew and the insertion come from the flat check on
-that run's routed top and the lane's netlist and parasitics of run
-lane-route-eighth. The latest sinks are bank 6's result registers (479.2 ps
-late), the earliest bank 7's port data registers (353.3 ps early): the
-40 ps of useful skew, the derates' 45 ps and the remaining 41 ps of spread in the
-balanced tree make up the 125.9 ps, which misses the budget. The figures
+saturating add (the reason is given in the top's clock stage). The total
+skew and the insertion come from the flat check on that run's routed top and
+the lane's netlist and parasitics of run lane-route-eighth. The latest sinks
+are bank 6's result registers (479.2 ps late), and the earliest are bank 7's
+port data registers (353.3 ps early). The 40 ps of useful skew, the 45 ps of
+the derates and the remaining 41 ps of spread in the balanced tree make up
+the 125.9 ps, which misses the budget. The figures
 are estimates, because the SRAM has a typical view only. Once the cells
 from the clock ports to the test clock muxes were resized, the sinks' mean
 arrival in shift mode fell from 537.3 ps to 436.0 ps (run top-route-third).
@@ -892,8 +895,8 @@ resized to the largest SLVT cell of their family, because every sink shares
 that path and the derates turn its length into skew. The tree builder then
 builds the register tree for the top's ungated registers and each clock
 gate's own tree, with SLVT buffers. The lanes get a trunk of their own from
-the root buffer: one buffer in the middle of the band above them, one over
-each half and one at each lane pin, and a lane's registers are clocked the
+the root buffer, with one buffer in the middle of the band above them, one
+over each half and one at each lane pin. A lane's registers are clocked the
 lane's own insertion after its pin. A leaf whose registers spread over more
 than 40 um, or stand far from its driver, is split into clusters about
 30 um across, each on a leaf beside its registers, because such leaves saw
@@ -921,8 +924,9 @@ overshoot raised the target for the whole tree, so none are used. The hclk
 tree is brought to the same target, so that shift-mode hold between the two
 trees needs few buffers. Inside the lane, the 13 capture flops have a leaf
 of their own straight on the capture clock mux. The pulse programmer and DMA
-engine are balanced to the measured mean insertion, which the integration
-notes give, and the port registers stay at that mean.
+engine are balanced to the measured mean insertion, which is given in
+*Taaffeite-AVG integration notes*, section Ports and budgets, and the port
+registers stay at that mean.
 
 After the balance the scan chains are reordered leaf by leaf, hold is
 repaired in shift mode, each lane's ``scan_mode`` pin gets a buffer beside
@@ -975,7 +979,7 @@ so the binding figure is the 40 ps spread of data-to-clock arrival across the
 IR drop and cell mix
 ~~~~~~~~~~~~~~~~~~~~
 
-The drops of the two levels add, so the 3% per rail is shared out as
+Because the drops of the two levels add, the 3% per rail is shared out as
 follows.
 
 .. list-table::
@@ -1004,7 +1008,7 @@ Power grid
 ~~~~~~~~~~
 
 The top's supply stops at M7, which is both its top routing layer and its
-top supply layer in the sign-off limits, so there are no straps on M8 or M9.
+top supply layer in the sign-off limits. There are no straps on M8 or M9.
 Every M7 strap is a supply pin, and sign-off feeds each net over all of
 them. The grid is built at the floorplan after the macros are placed, as
 follows.
@@ -1046,10 +1050,10 @@ follows.
 
 Over a lane, the lane grid's M6 replaces the core's. Each crossing with a
 lane pin gets 16 V5 cuts. Every M6 to M7 connection, in the core grid and in
-the lane grid, uses a V6 cut pitch of 78 nm, because the kit's deck needs
+the lane grid, uses a V6 cut pitch of 78 nm, because the PDK rule deck needs
 45 nm between V6 cuts and pdngen's default array leaves 34 nm. The five
 V6 spacing markers of run top-route-second all lie between pairs of the
-router's own signal vias (VIA67), none in the grid's arrays. The M5
+router's signal vias (VIA67), none in the grid's arrays. The M5
 straps over the SRAMs give way to the SRAM grid in the SRAM row, so they
 feed the rails of the band and the strip. The channels keep only their
 centre strap, 6 um from the SRAM pins on either side.
@@ -1063,15 +1067,16 @@ apart, and the lanes read 2.65% on VSS and 2.63% on VDD, of which about
 the lane's pin shapes, so that the gap between its VSS and VDD straps lies
 on that line, and the M7 pitch is halved to shorten the M6 path to the
 nearest M7 pin.
+
 The top's own cells read their worst drop in the north strip, on the rails
 between M5 straps 14.4 um apart, where clock buffers stand. Adding the
 quarter-point straps brings that spacing to 10.2 um at most.
 
-The drop below comes from the grid analysis of run top-grid-analysis:
-OpenROAD's analyze_power_grid on the routed database of run
+The drop below comes from the grid analysis of run top-grid-analysis. It
+ran OpenROAD's analyze_power_grid on the routed database of run
 top-route-second, with the workload's instance powers from that run's
 sign-off, each lane at its own run's 14.72 mW, each SRAM with 2.5 mW added,
-the kit's resistances and the M7 pins as sources. It reproduced sign-off's
+the PDK resistances and the M7 pins as sources. It reproduced sign-off's
 figures on the old grid exactly, and then solved the same database with
 the grid rebuilt as above. Sign-off's ir check, run alone on that database
 with the new grid in place, read 1.03% on both nets (7.21 mV on VSS,
@@ -1114,7 +1119,7 @@ strip and its cells will stand elsewhere.
 
 The real lane current enters its pins along their whole height, so the
 lumped figure above is pessimistic for the lanes. The lane's own share is
-judged by its own sign-off (0.37%, run lane-route-fourth). Wider or more
+judged by its sign-off (0.37%, run lane-route-fourth). Wider or more
 numerous M5 pins in the lane would lower the top's figure further, but the
 lane needs no change for the top's 2%.
 
@@ -1176,7 +1181,7 @@ ECO stage
 
 The ECO stage runs two passes on the routed database, each in an openroad
 session of its own, because OpenSTA cannot replace one mode's port delays by
-another's in one session: a trial that read the shift constraints after the
+another's in one session. A trial that read the shift constraints after the
 functional ones stopped with a segmentation fault on an input delay whose
 reference pin had been dropped.
 
@@ -1228,8 +1233,8 @@ the slack at SS and FF before and after the round in its mode, the slew and
 capacitance counts, the cells added, resized, moved and removed, the nets
 changed and the router's markers.
 
-What makes a stage run again
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Incremental builds
+~~~~~~~~~~~~~~~~~~
 
 Each stage keeps a hash beside its output. It covers the stage's command
 line with its environment and the content of every input: the previous
@@ -1290,13 +1295,33 @@ delay the points, and the DMA skid buffer, in place of which the readout may
 skip any free cycle.
 
 The counterexamples that the model gave while it was written, each with the
-bench run that covers it, are listed in *Taaffeite-AVG design review*.
+testbench run that covers it, are listed in *Taaffeite-AVG design review*.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit a98b841, the last change to rtl/. The lane's
-routed passes and its whole sign-off run, and the top's placement, clock
-trees and global routing, have called for no RTL change since. From now on an RTL change needs a reason from a report,
-a review or a failing test, and the commit message names it. Tests, the
-model's cases, constraints and the flow may still change.
+The RTL was frozen at commit a98b841. From then on an RTL change needs a
+reason from a report, a review or a failing test, and the commit message
+names it. Tests, the model's cases, constraints and the flow may still
+change. Three RTL changes have been made since the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - The rx reset synchronizer (``avg_reset_sync``) is built from the
+       PDK's flop with an asynchronous clear, which clears on the level of
+       its clear input
+     - The gate-level run rx_late_stop failed from random power-up states,
+       because the RTL clear acted only on an edge and left a lane's write
+       side unreset when ``rx_fclk`` had not started
+   * - The readout gives each bank its own registered copy of the read
+       address and select, and collects the words through registered stages
+       that follow the floorplan (`Readout`_)
+     - Setup report of run top-route-second, where the read pointer drove
+       about 400 loads through nine buffers
+   * - The readout's and the scheduler's decrements leave their
+       slot-selection paths (`Cell counts`_)
+     - Setup report of run top-route-seventh, where both stood on the top's
+       worst setup paths

@@ -399,3 +399,33 @@ without macros, as OpenROAD reports it after the stage.
      - 0 (router), DRC passed
      - not read
      - `Top route, ninth pass <top-route-ninth.rst>`_
+   * - top-route-tenth, point pipeline fence and one delay cell on the converter inputs (trial)
+     - avg_top
+     - global route (repair), stopped in detailed routing
+     - -14.3 (global route)
+     - not read
+     - +3.9 (global route)
+     - 0
+     - not run
+     - not read
+     - `Top route, tenth pass <top-route-tenth.rst>`_
+   * - release-1.0
+     - avg_lane
+     - from an empty folder to GDS; SIGNOFF PASS, also with --release
+     - +1.5 (sign-off)
+     - 0 (sign-off)
+     - +11.8 (sign-off)
+     - 0
+     - 0 (router), DRC passed
+     - 3,484 (sign-off)
+     - `Release 1.0 <release-1.0.rst>`_
+   * - release-1.0
+     - avg_top
+     - from an empty folder to GDS, four ECO attempts; SIGNOFF FAIL (setup)
+     - -26.4 (sign-off)
+     - -26.4 (sign-off)
+     - +0.4 (sign-off)
+     - 0
+     - 0 (router), DRC passed
+     - not read
+     - `Release 1.0 <release-1.0.rst>`_

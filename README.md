@@ -8,108 +8,122 @@ into four result slots held in sixteen 256 x 64 SRAMs, which stream out to a
 DMA engine. It is built in ASAP7 at a 1.125 GHz core clock as eight copies of
 a hardened lane partition (`avg_lane`) under a top level (`avg_top`).
 
-![Routed top level](runs/top-route-eighth/avg_top_final.png)
+![Routed top level of release 1.0](runs/release-1.0/avg_top_final.png)
 
-**Status: both levels signed off on the databases of their last runs; not yet
-from one clean build.** The lane gave SIGNOFF PASS in both modes at SS, TT
-and FF (run lane-route-seventh), builds from an empty build folder repeated
-it byte for byte (runs lane-route-eighth and top-route-seventh), and its
-sign-off was run again on that data in run top-route-eighth, PASS. The top
-(run top-route-eighth) gave SIGNOFF PASS with an empty pending list for
-sign-off: the readout's and the scheduler's decrements came out of their
-slot-selection paths (an RTL change whose reason is the setup report of
-run top-route-seventh), the clock gates stay where placement put them, and
-the ECO on the routed top repaired setup from -49.2 to +1.2 ps, hold and
-19 slew pins, and routed clean. Two of the project's own checks stay open,
-each in the pending list: flat shift-mode hold on the converter inputs
-(-27.9 ps at FF) and the flat core_clk spread (125.9 ps against 100 ps). A
-`make signoff` from an empty build folder has not yet been run on this
-state. RTL freeze is declared at commit a98b841 (see the plan's section on
-RTL freeze); the readout's restructure after it rests on the setup report
-of run top-route-second, and the decrement change on that of run
-top-route-seventh.
+**Status: release 1.0. The lane is signed off and the top is not.** In the
+release run (run release-1.0), both levels were built from an empty build
+folder to GDS. The lane gave SIGNOFF PASS, under the release bars as well.
+The top gave SIGNOFF FAIL: setup at SS misses by 26.4 ps in
+`u_sum`'s point add, whose cells the global placer spreads over about
+200 um of the north strip, and every other timing, clock, power, DRC and
+LVS check passes. The miss stands in signoff/pending with the three ECO
+attempts that did not close it. Of the project's own checks, 6 of 8 pass. Flat timing fails on that setup miss and on shift-mode hold at the converter inputs, and the flat core_clk spread is 125.4 ps against 100 ps. Both stand in signoff/pending.
 
 ## Targets and results
 
+Every figure comes from run release-1.0 unless the last column names
+another run.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained throughput | 1000 points per kilocycle | 1000 | bench, workload run |
-| Bench runs | 12 pass | 12 pass on RTL; the gate-level runs pass at both levels, rx_late_stop at the top included | bench, lane-route-eighth, top-route-eighth |
-| Coverage, lines and branches | 90%, 90% | 99.75%, 99.49% | bench |
-| Mutants caught, top (all, control) | 26 of 30, 14 of 20 | 30 of 30 (and 1 equivalent), 19 of 20 (the survivor cannot change a port, see the plan) | bench, top-route-eighth |
-| Mutants caught, lane's own draw | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | lane-route-fourth |
-| Accumulate loop model | no error | no error, 4,680,312 states | `make model` |
-| Lane cells, LANE_TAPS = 5 | about 24,000 | 24,691 synthesized, 25,188 routed | lane-route-seventh |
-| Top's own cells | 40,000 | 39,703 synthesized, 44,305 after the clock trees, 45,248 routed with the ECO | top-route-eighth |
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (setup +1.5 ps at SS, hold +11.8 ps at FF, 14.73 mW), repeated from an empty build folder and rebuilt to the same bytes; run again on the same data after the top's RTL change, PASS | lane-route-seventh, lane-route-eighth, top-route-seventh, top-route-eighth |
-| Top setup and hold, sign-off | no negative slack | setup +1.2 ps at SS (`u_sum`'s point add); hold +0.9 ps at SS and +0.3 ps at FF, both modes | top-route-eighth |
-| Top slew, sign-off | Liberty's limits | 0 pins over, worst 0.305 ns at SS against 0.32 ns | top-route-eighth |
-| Top router markers | 0 | 0 in the route stage (2,465 s on 14 threads, the cores shared for part of it) and 0 in the ECO's incremental route (602 s) | top-route-eighth |
-| Top setup on the global routes, before detailed routing | within 80 ps of met | -54.5 ps after repair, hold +4.9 ps; no overflow | top-route-eighth |
-| Lane capture flops to rx registers' mean | 44.4 ps | 42.6 ps | lane-route-fifth |
-| Lane DRC, LVS, power, IR drop | pass | pass (14.73 mW) | lane-route-seventh |
-| Lane core_clk insertion | 190 ps | 125.2 ps mean at SS (the views' register mean) | lane-route-seventh |
-| Lane utilization | 58% routed (57 to 59%) | 58.3% (3,484.5 of 5,974.2 um2, sign-off's areas); die 6,370.1 um2 against its 6,470 um2 goal | lane-route-seventh |
-| Lane hold inside the lane, for flat timing | 5 ps | +11.8 ps at FF, the worst of both modes | lane-route-seventh |
-| Top regions' density after the tree | 55% | band 47.0 to 52.4%, strip 38.7 to 51.2%, channels 49.9 to 54.5%, 24 of 24 regions at or under | top-route-eighth |
-| Top die | 89,000 um2 | 88,479 um2 (399.744 x 221.34 um) | top-route-eighth |
-| Top DRC, LVS | pass | DRC passes on 184 of the die's 920 windows (0 markers judged; 93,414 in rules that stock blocks break too, not judged); LVS by tracing: no short, open, well without a tap or missing label | top-route-eighth |
-| Top clocks, sign-off | 60 ps clock slew; port skew 44.4 ps core_clk, 125 ps hclk | clock slew at most 51.7 ps at TT; port skew 15.8 ps core_clk, 9.6 ps hclk at SS | top-route-eighth |
-| Top channels | 12 um at most | 12.00 um routed | `make checks-layout` on top-route-eighth |
-| SLVT share | 28% at most | lane 1.2% of 25,188 cells, top 5.6% of 45,224 | `make checks-slvt` on top-route-eighth (with the lane of lane-route-eighth) |
-| Scan shift, every chain | shifts intact | 9 of 9 chains shift intact (8 top chains of 3,185 to 3,186 cycles, the lane's of 1,839), routed netlists | `make checks-scan` on top-route-eighth |
-| Four-state reset run | no unknown control output | 14 of 14 | `make checks-reset` on top-route-eighth's synthesis |
-| Lane capture spread | 40 ps | at most 0.9 ps at SS and FF, every lane instance, flat; capture setup at least 251.4 ps and hold 222.9 ps | `make checks-lane-table` on top-route-eighth |
-| core_clk insertion, skew, flat | 595 ps, 100 ps | insertion at most 479.2 ps over 23,528 sinks; spread 125.9 ps (open) | `make checks-clock` on top-route-eighth |
-| Static IR drop | 1% lane, 2% top | lane 0.37%; top 1.15% on VSS, 1.08% on VDD, lanes included | lane-route-fourth, top-route-eighth (sign-off's ir check) |
-| Sign-off at both levels | SIGNOFF PASS | lane SIGNOFF PASS; top SIGNOFF PASS, each on its last run's databases (not yet from one clean build) | lane-route-eighth, top-route-eighth |
+| Sustained throughput | 1000 points per kilocycle | 1000 points and 1000 readout words per kilocycle | release-1.0 (bench, workload run) |
+| Bench runs | 12 pass | 12 pass on RTL; the gate-level runs pass on the synthesized and final netlists at both levels, from four power-up states each | release-1.0 |
+| Coverage, lines and branches | 90%, 90% | 99.75%, 99.49% | release-1.0 |
+| Mutants caught, top (all, control) | 26 of 30, 14 of 20 | 30 of 30 (and 1 equivalent), 19 of 20 | release-1.0 |
+| Mutants caught, lane's own draw | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | release-1.0 |
+| Accumulate loop model | no error | no error, 4,680,312 states | `make model`, not run again in the release run |
+| Lane cells, LANE_TAPS = 5 | about 24,000 | 24,691 synthesized, 25,188 routed | release-1.0 |
+| Top's own cells | 40,000 | 39,703 synthesized, 44,305 after the clock trees, 45,246 routed with the ECO | release-1.0 |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, also under the release bars (`--release`): setup +1.5 ps at SS, hold +11.8 ps at FF, 14.73 mW | release-1.0 |
+| Top setup, sign-off | no negative slack | **-26.4 ps at SS on 1 of 23,298 endpoints** (`u_sum.point_i[22]`, open); +122.1 ps at TT, +167.8 ps at FF | release-1.0 |
+| Top hold, sign-off | no negative slack | +0.4 ps at SS, +0.9 ps at FF (shift mode, `scan_in[1]` to lane 1) | release-1.0 |
+| Top slew, sign-off | Liberty's limits | 0 pins over, worst 0.305 ns at SS against 0.32 ns | release-1.0 |
+| Top router markers | 0 | 0 in the route stage (2,407 s on 14 threads) and 0 in the ECO's incremental route (599 s) | release-1.0 |
+| Top setup on the global routes, before detailed routing | within 80 ps of met | -54.5 ps after repair, hold +4.9 ps; no overflow | release-1.0 |
+| Lane capture flops to rx registers' mean | 44.4 ps | 35.2 ps at SS | release-1.0 |
+| Lane DRC, LVS, power, IR drop | pass | pass; 14.73 mW; drop 0.32% on VSS, 0.26% on VDD | release-1.0 |
+| Lane core_clk insertion | 190 ps | 125.2 ps mean at SS (the views' register mean) | release-1.0 |
+| Lane utilization | 58% routed (57 to 59%) | 58.3% (3,484.5 of 5,974.2 um2, sign-off's areas); die 6,370.1 um2 against its 6,470 um2 goal | release-1.0 |
+| Lane hold inside the lane, for flat timing | 5 ps | +11.8 ps at FF, the worst of both modes | release-1.0 |
+| Top regions' density after the tree | 55% | 24 of 24 regions at or under 55% | `make checks-density` on release-1.0 |
+| Top die | 89,000 um2 | 88,479 um2 (399.744 x 221.34 um) | release-1.0 |
+| Top DRC, LVS | pass | DRC passes on 184 of the die's 920 windows with 0 markers judged; LVS passes | release-1.0 |
+| Top clocks, sign-off | 60 ps clock slew; port skew 44.4 ps core_clk, 125 ps hclk | clock slew at most 51.0 ps at TT; port skew 16.4 ps core_clk, 8.9 ps hclk at SS | release-1.0 |
+| Top channels | 12 um at most | 12.00 um routed | `make checks-layout` on release-1.0 |
+| SLVT share | 28% at most | lane 1.2% of 25,188 cells, top 5.8% of 45,222 | `make checks-slvt` on release-1.0 |
+| Scan shift, every chain | shifts intact | 9 of 9 chains shift intact (8 top chains of 3,185 or 3,186 cycles, the lane's of 1,839), routed netlists | `make checks-scan` on release-1.0 |
+| Four-state reset run | no unknown control output | 14 of 14 | `make checks-reset` on release-1.0's synthesis |
+| Lane capture spread | 40 ps | at most 0.9 ps at SS and FF, every lane instance, flat; capture setup at least 251.4 ps and hold 222.9 ps | `make checks-lane-table` on release-1.0 |
+| core_clk insertion, skew, flat | 595 ps, 100 ps | insertion at most 479.5 ps over 23,528 sinks; **spread 125.4 ps** (open) | `make checks-clock` on release-1.0 |
+| Flat timing across both levels | no negative slack | **3 of 16 items fail**: functional setup -26.4 ps at SS (as sign-off), shift-mode hold -21.7 ps at SS and -26.6 ps at FF on the converter inputs (open) | `make checks-flat-timing` on release-1.0 |
+| Static IR drop | 1% lane, 2% top | lane 0.32% on VSS, 0.26% on VDD; top 1.15% on VSS, 1.09% on VDD, lanes included | release-1.0 (sign-off's ir check) |
+| Power in the workload | none | 234.9 mW at TT, of which the lanes 117.8 mW and 40 mW assumed for the SRAMs | release-1.0 |
+| Sign-off at both levels | SIGNOFF PASS | lane SIGNOFF PASS; **top SIGNOFF FAIL** on its setup miss | release-1.0 |
 
 The run names refer to [runs/runs.rst](runs/runs.rst). The SRAM has a
 typical view only, so every figure that times it is an estimate with a 10%
 derate.
 
+## Release 1.0
+
+Release 1.0 is the commit that adds this section and the record of run
+release-1.0, tagged `release-1.0`. The release run built both levels from
+commit 0ed1704, whose RTL, constraints and flow the release holds
+unchanged. It contains:
+
+- the RTL of both levels, frozen at commit a98b841 with the three changes
+  listed in the plan's section on RTL freeze, the testbench, the reference
+  model and the Murphi model of the accumulate loop;
+- the constraints of both levels in the functional and shift modes, and the
+  flow that builds both levels to GDS with `make signoff`;
+- the hand-off that `make handoff` writes from the final databases (GDS,
+  LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of each level, with a
+  manifest), and the integration notes (doc/integration.rst) with the lane
+  table of the release run;
+- the record of the release run (runs/release-1.0.rst) with the tool's
+  lines, both layout pictures and the drop maps.
+
+What is open in it is listed below.
+
 ## Open items
 
-- Flat shift-mode hold (run top-route-eighth): -22.1 ps at SS and -27.9 ps
-  at FF from the converter inputs into the lanes' capture flops. The shift
-  constraints count each input's minimum delay of 0 from the top
-  registers' mean scan_clk arrival, which the locked limits set for every
-  shift-mode port, and each lane's capture leaf, behind the lane's clock
-  mux, is clocked after it, with 5% of derate each way on about 300 ps of
-  unshared tree. Sign-off does not see these paths: in shift mode the lane
-  views' converter arcs hang on `rx_fclk`, which shift mode holds idle. In
-  run top-route-ninth, two delay cells on each converter data input made
-  flat timing pass (16 of 16), but took the capture setup slack from 251.4
-  to 54.2 ps at SS; one cell would cost about half that.
-- Flat core_clk spread 125.9 ps against 100 ps (run top-route-eighth). The
-  latest sinks are the banks' result registers, which the tree aims 40 ps
-  after the others for the setup of their saturating add; on the global
-  routes of this run that add had 19.7 ps to spare with the 40 ps, so the
-  aim cannot simply be dropped.
-- The point pipeline (`u_sum`'s point add, the phase stage and the capture
-  registers) stands in the strip, each stage spread over about 200 um, and
-  its add is the top's worst path (+1.2 ps after the ECO). Run
-  top-route-ninth gave it a fence of its own (setup after repair on the
-  global routes -6.4 ps against -54.5 ps, routed -16.9 against -49.2 ps),
-  and with the converter delay cells above it failed sign-off only on
-  core_clk port skew: 3 of 174 port registers, the readout's `dma_slot`
-  among them, up to 46.5 ps after the port registers' mean against 44.4 ps.
-  Its flow change stands in runs/top-route-ninth/flow.patch; the project
-  does not hold it yet.
+- **Top setup at SS: -26.4 ps** on one endpoint, `u_sum.quad_i[0][6]` to
+  `u_sum.point_i[22]` (run release-1.0). The point add's cells stand spread
+  over about 200 um of the north strip, and its long wires on M2 and M3
+  dominate the path. Three ECO attempts on the routed top missed it, because
+  every functional repair reroutes what it changes and those routes came out
+  far slower than the repair's estimate: one round gave -37.2 ps, three
+  rounds with a 5 ps margin -31.4 and then -34.4 ps, and a repair at 1.5
+  times the wire RC -83.4 ps. The SLVT swap pass, which keeps every wire,
+  took -37.2 to -26.4 ps, and every cell on the worst path is now SLVT. The
+  next change is the point pipeline's fence, which took the slack after
+  repair on the global routes from -54.5 to -6.4 ps (run top-route-ninth)
+  and -14.3 ps (run top-route-tenth, stopped in detailed routing).
+- **Flat shift-mode hold on the converter inputs:** -21.7 ps at SS and
+  -26.6 ps at FF into the lanes' capture flops. The shift constraints count
+  each input's minimum delay of 0 from the top registers' mean scan_clk
+  arrival, which the locked limits set for every shift-mode port, and each
+  lane's capture leaf, behind the lane's clock mux, is clocked after it.
+  Sign-off does not see these paths, because the lane views' converter
+  arcs hang on `rx_fclk`, which shift mode holds idle. Two delay cells on
+  each input mended it in run top-route-ninth but cost the capture setup
+  slack (251.4 to 54.2 ps); one cell (run top-route-tenth) kept 171.6 ps of
+  it at the tree stage, and its routed hold was not measured.
+- **Flat core_clk spread 125.4 ps** against 100 ps. The latest sinks are the
+  banks' result registers, which the tree aims 40 ps after the others for
+  the setup of their saturating add, and the derates spread the rest.
 - The lanes' `scan_out` reaches the next top register through a lane view
-  that times it from `rx_fclk`, which shift mode holds idle, so those eight
-  links have no shift-mode launch at the top. The functional mode bounds
-  them to one period. The lane's chain should end on a `core_clk` register.
+  that times it from `rx_fclk`, so those eight links have no shift-mode
+  launch at the top. The lane's chain should end on a `core_clk` register.
+- The top's detailed route did not repeat run top-route-eighth's from the
+  same guides on the same 14 threads (-48.4 ps against -49.2 ps), so a
+  rebuild of the top can differ from the release run after global routing.
 - The ECO stage's full route, for an incremental route that leaves
   markers, has not yet run on any database.
-- `make signoff` from an empty build folder has not been run on this
-  state, and the release (hand-off views, the lane table in the
-  integration notes) waits for it. The whole run takes about three hours
-  on this machine: the lane 33 minutes, the top's placement 8, tree 8,
-  route 40 to 50, ECO 15, each sign-off run 8 (lane) and 30 minutes (top)
-  at 6 to 8 jobs, and the project's checks 40.
-- runs/signoff.csv holds the lane's figures of run lane-route-seventh and
-  the top's of run top-route-eighth.
+- The flow scripts were not read again against the team's style for this
+  release, because any edit to them makes the stages run again.
+- runs/signoff.csv holds the lane's and the top's figures of run
+  release-1.0.
 
 ## Using it
 
