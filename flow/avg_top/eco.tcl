@@ -18,3 +18,169 @@ set eco_cap_margin 10
 # double-spacing rules, and the rails or the clock cells' own pins, where the
 # route stage had left no marker; it stopped twice on DRT-1231.
 set eco_clear_ndr 1
+
+# Bring late core_clk port registers back toward the registers' mean
+# Sign-off holds every register on a core_clk port path within 44.4 ps of
+# the mean clock arrival of all core_clk registers, at each corner. The
+# clock stage balances every sink to one target on estimated wires, and in
+# run top-route-eleventh two routed nets of the branch above the readout's
+# dma_slot registers came out 25 ps slower than their estimate: those
+# registers stood 56.5 ps after the mean at SS, behind two delay buffers
+# that the balance had added for them. The functional pass takes out such
+# delay buffers, nearest the register first, while the whole cone below a
+# buffer is port registers more than the goal late, and while no register
+# of the cone comes out more than the goal early. The nets that this
+# changes are unrouted and routed again with the repair's.
+set port_skew_goal 20.0
+set port_inputs {pp_* dma_ready}
+set port_outputs {dma_data* dma_valid dma_last dma_slot*}
+
+# Port registers of core_clk, by database instance name, with their clock pin
+proc port_registers {} {
+  set registers [dict create]
+  # Read each search's paths before the next search, which frees them
+  foreach search [list [list -from [get_ports $::port_inputs] -endpoint_path_count 1] \
+                       [list -to [get_ports $::port_outputs] -endpoint_path_count 20 -unique_paths_to_endpoint]] {
+    foreach path [find_timing_paths {*}$search -path_delay max -group_path_count 100000] {
+      foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
+        if {[get_property $pin is_port]} {
+          continue
+        }
+        set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/CLK]
+        if {$clock_pin ne ""} {
+          dict set registers [[[sta::sta_to_db_pin $clock_pin] getInst] getName] $clock_pin
+        }
+      }
+    }
+  }
+  return $registers
+}
+
+# core_clk arrival at an instance pin at SS, midway between early and late, in ps
+proc core_arrival {iterm} {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times core_clk ss]} {
+    return ""
+  }
+  return [sta::time_sta_ui [dict get $times core_clk ss]]
+}
+
+# Clocked instances below a clock buffer, through buffers and gates
+proc clock_cone {buffer} {
+  set sinks {}
+  set stack [list [[$buffer findITerm Y] getNet]]
+  while {[llength $stack]} {
+    set stack [lassign $stack net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend stack [[$load findITerm Y] getNet]
+      } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend stack [[$load findITerm GCLK] getNet]
+      } else {
+        lappend sinks [$load getName]
+      }
+    }
+  }
+  return $sinks
+}
+
+proc balance_port_registers {} {
+  set block [ord::get_db_block]
+  sta::worst_slack_cmd max
+  set mean [mean_clock_arrival core_clk ss]
+  set arrivals [dict create]
+  dict for {name pin} [port_registers] {
+    set arrival [core_arrival [[$block findInst $name] findITerm CLK]]
+    if {$arrival ne ""} {
+      dict set arrivals $name [expr {$arrival - $mean}]
+    }
+  }
+  set offsets [dict values $arrivals]
+  puts [format "eco: %d core_clk port registers from %+.1f to %+.1f ps of the registers' mean %.1f ps at SS" \
+    [llength $offsets] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean]
+
+  # Walk up from each late register through the buffers whose cone is late
+  # port registers alone, and take out delay buffers while the register
+  # stays the goal after the mean
+  set removed {}
+  dict for {name offset} $arrivals {
+    if {$offset <= $::port_skew_goal} {
+      continue
+    }
+    set iterm [[$block findInst $name] findITerm CLK]
+    while {1} {
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set buffer [$driver getInst]
+      if {![string match BUF* [[$buffer getMaster] getName]]} {
+        break
+      }
+      set cone [clock_cone $buffer]
+      set late_cone 1
+      foreach sink $cone {
+        if {![dict exists $arrivals $sink] || [dict get $arrivals $sink] <= $::port_skew_goal} {
+          set late_cone 0
+          break
+        }
+      }
+      if {!$late_cone} {
+        break
+      }
+      set input [$buffer findITerm A]
+      if {[string match clkbuf_balance* [$buffer getName]]} {
+        set delay [expr {[core_arrival $iterm] - [core_arrival $input]}]
+        set least [tcl::mathfunc::min {*}[lmap sink $cone {dict get $arrivals $sink}]]
+        if {$least - $delay < -$::port_skew_goal} {
+          break
+        }
+        # Hang the buffer's loads on its input net, then remove it
+        set in_net [$input getNet]
+        set out_net [[$buffer findITerm Y] getNet]
+        foreach load [$out_net getITerms] {
+          if {[$load getInst] ne $buffer} {
+            $load disconnect
+            $load connect $in_net
+          }
+        }
+        lappend removed "[$buffer getName] ([format %.1f $delay] ps above [llength $cone] registers)"
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $out_net
+        foreach sink $cone {
+          dict set arrivals $sink [expr {[dict get $arrivals $sink] - $delay}]
+        }
+        sta::worst_slack_cmd max
+        set iterm [lindex [lmap load [$in_net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}] 0]
+        continue
+      }
+      set iterm $input
+    }
+  }
+  puts "eco: [llength $removed] clock delay buffers taken out for the port registers[expr {[llength $removed] ? ": [join $removed {, }]" : ""}]"
+
+  # Estimate and read the parasitics again, as the pass began, since the
+  # estimator stops on the removed nets (EST-0104)
+  if {[llength $removed]} {
+    estimate_parasitics -placement
+    foreach corner $::corners {
+      read_spef -corner $corner $::out/$::eco_from.spef
+    }
+  }
+}
+
+# Once, in the functional pass, as soon as the incremental global route has
+# started, so that the pass counts the changed nets with its own
+proc balance_port_registers_once {command code result op} {
+  if {$::eco_mode eq "func" && [string match "*-start_incremental*" $command] && ![info exists ::port_registers_balanced]} {
+    set ::port_registers_balanced 1
+    balance_port_registers
+  }
+}
+trace add execution global_route leave balance_port_registers_once

@@ -212,6 +212,15 @@ puts "floorplan: $added taps added to rows that had none"
 # which the halo cut, with taps at the same places under every lane. The lane pitch is not a
 # multiple of the 54 nm site, so a buffer sits up to 36 nm off the same place under some lanes.
 set port_buffer_cell BUFx4f_ASAP7_75t_L
+# The converter's data and frame inputs get two delay cells in place of the buffer, the
+# same under every lane. In shift mode each input's minimum delay of 0 counts from the top
+# registers' mean scan_clk arrival, and each lane's capture flops are clocked after it
+# through the lane's clock mux: flat, with the buffer alone, their hold missed by 21.7 ps at
+# SS and 26.6 ps at FF (run release-1.0). Each HB4xp67 cell measured 105 to 112 ps at SS
+# and 47 to 50 ps at FF on these inputs, and two of them left flat shift hold passing with
+# 54.2 ps of functional capture setup slack at SS (run top-route-ninth). rx_fclk keeps the
+# buffer.
+set port_delay_cells {HB4xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set port_buffer_master [$db findMaster $port_buffer_cell]
 set row_site [[lindex [$block getRows] 0] getSite]
 set site_width [microns [$row_site getWidth]]
@@ -260,11 +269,33 @@ foreach inst [instances_of avg_lane] {
     regsub -all {[^A-Za-z0-9]+} $pin _ pin_label
     set name "rx_buffer_${k}_[string trimright $pin_label _]"
     set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-    insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -buffer_name $name
-    set buffer [[[$iterm getNet] getFirstOutput] getInst]
-    $buffer rename $name
-    place_fixed $buffer [on_site [expr {$x - [microns [$port_buffer_master getWidth]] / 2}]] $buffer_row_y $buffer_row_orient
-    lappend port_buffer_insts $buffer
+    if {[string match rx_fclk* $pin]} {
+      insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -buffer_name $name
+      set buffer [[[$iterm getNet] getFirstOutput] getInst]
+      $buffer rename $name
+      place_fixed $buffer [on_site [expr {$x - [microns [$port_buffer_master getWidth]] / 2}]] $buffer_row_y $buffer_row_orient
+      lappend port_buffer_insts $buffer
+      continue
+    }
+    # The delay cells side by side across the pin's place, the first from the port
+    set chain {}
+    foreach cell $port_delay_cells {
+      set stage [llength $chain]
+      insert_buffer -buffer_cell $cell -net [[$iterm getNet] getName] -buffer_name ${name}_$stage
+      set buffer [[[$iterm getNet] getFirstOutput] getInst]
+      $buffer rename ${name}_$stage
+      lappend chain $buffer
+    }
+    set width 0
+    foreach buffer $chain {
+      set width [expr {$width + [microns [[$buffer getMaster] getWidth]]}]
+    }
+    set left [on_site [expr {$x - $width / 2}]]
+    foreach buffer $chain {
+      place_fixed $buffer $left $buffer_row_y $buffer_row_orient
+      set left [expr {$left + [microns [[$buffer getMaster] getWidth]]}]
+      lappend port_buffer_insts $buffer
+    }
   }
 }
 
@@ -289,6 +320,9 @@ foreach inst [$block getInsts] {
 set free_x $row_x
 foreach span [lsort -integer -index 0 $spans] {
   lassign $span left right
+  if {$left < $free_x} {
+    error "floorplan: cells overlap in the converter buffer row at x = [microns $left]"
+  }
   if {$left > $free_x} {
     odb::dbBlockage_create $block $free_x [expr {round($buffer_row_y * $dbu)}] $left $row_top
   }
@@ -298,7 +332,7 @@ set row_end [expr {$row_x + $row_sites * [$row_site getWidth]}]
 if {$row_end > $free_x} {
   odb::dbBlockage_create $block $free_x [expr {round($buffer_row_y * $dbu)}] $row_end $row_top
 }
-puts "floorplan: [llength $port_buffer_insts] converter port buffers ($port_buffer_cell) in a row at y = $buffer_row_y"
+puts "floorplan: [llength $port_buffer_insts] converter port cells ($port_buffer_cell on rx_fclk, [join $port_delay_cells { and }] on each data and frame input) in a row at y = $buffer_row_y"
 
 # Power grid
 source flow/avg_top/pdn.tcl

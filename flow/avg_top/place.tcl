@@ -286,6 +286,60 @@ foreach {pattern where offset width} $readout_stages {
   incr stage
 }
 
+# The point pipeline in one fence
+# The sum of the eight lanes, its phase rotation and the capture registers form one
+# pipeline from the quad sums, one over each half of the lanes, to the eight banks. Left
+# free, the global placer drew them into the strip and spread each stage over 200 um:
+# u_sum's point add stood between x 113 and 308 um, and its path from quad_i[0] to
+# point_i[23] took three wires of about 110 ps each and missed setup by 49.2 ps on the
+# routed top (run top-route-eighth). The point registers, the phase stage and the capture
+# registers, with the logic of their fan-in cones, get one fence in the strip east of the
+# readout's output buffer, where the placer had put the phase stage.
+# Centre of the fence from the die's middle, and its least width, in um
+set point_fence_offset 112
+set point_fence_width 28
+set point_pattern {^(u_sum\.point_|u_accum\.u_phase\.|u_accum\.capture_)}
+set point_insts {}
+set point_pins {}
+foreach inst [$block getInsts] {
+  if {![regexp $point_pattern [string map {\\ {}} [$inst getName]]]} {
+    continue
+  }
+  lappend point_insts $inst
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && ![$iterm isClocked] && [[$iterm getMTerm] getName] ne "SI"} {
+      lappend point_pins $iterm
+    }
+  }
+}
+if {![llength $point_insts]} {
+  error "place: no cells of the point pipeline"
+}
+set point_insts [lsort -unique [concat $point_insts [fanin_logic $point_pins]]]
+lassign $strip bottom top
+set offset $point_fence_offset
+set need [expr {([cell_area $point_insts] / $place_density + $gpl_fence_fixed) / ($top - $bottom) / $dbu}]
+set width [expr {max($point_fence_width, ceil($need))}]
+set left [on_grid [expr {round(($die_middle + $offset - $width / 2.0) * $dbu)}] [$core xMin] $site_width up]
+set right [on_grid [expr {round(($die_middle + $offset + $width / 2.0) * $dbu)}] [$core xMin] $site_width down]
+foreach {name box} $stage_boxes {
+  lassign $box x0 y0 x1 y1
+  if {$left < $x1 && $x0 < $right && $bottom < $y1 && $y0 < $top} {
+    error "place: the point pipeline's fence overlaps that of readout stage $name"
+  }
+}
+set region [odb::dbRegion_create $block point_pipeline]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region $left $bottom $right $top
+set group [odb::dbGroup_create $region point_pipeline]
+foreach inst $point_insts {
+  $group addInst $inst
+}
+set area [cell_area $point_insts]
+puts [format "place: point pipeline, %d cells (%.0f um2) at %.0f%% of a %.0f um fence in the strip at x = %.0f um" \
+  [llength $point_insts] [expr {$area / $dbu / $dbu}] [expr {100 * $area / (double($right - $left) * ($top - $bottom))}] \
+  $width [expr {$die_middle + $offset}]]
+
 # check_placement fails with an index error on a database that holds regions, so the fences
 # are removed just before it runs. Every legalization of this stage has honoured them by then.
 proc release_fences {args} {
