@@ -10,10 +10,10 @@ connect, time and test it. The ports and their behaviour are specified in
 *Taaffeite-AVG interface*, and the reasons for the sizes below in
 *Taaffeite-AVG plan*.
 
-Note that the top is not signed off. The figures below come from the
-release run (run release-1.0 in the project's runs table), in which the
-lane gave SIGNOFF PASS and the top failed on setup at SS by 26.4 ps on one
-endpoint. The open items are listed at the end.
+Both levels are signed off. The figures below come from release 1.1 (run
+top-route-eleventh in the project's runs table, whose lane is that of run
+release-1.0), in which the lane and the top gave SIGNOFF PASS, also under
+the release bars. The open items are listed at the end.
 
 Hand-off views
 --------------
@@ -51,7 +51,7 @@ Each timing model is written in an openroad session of its own with only its
 corner's Liberty loaded, because a session with several corners gives the
 fast model the slow clock-to-output. The models are written from a copy of
 the functional SDC in which no clock port has a driving cell. A driving cell
-on a clock port is counted into every arc of the model (20.3 ps on the
+on a clock port is counted into every arc of the model (about 23 ps on the
 top's ``core_clk`` arcs), while on your die the pin is driven by your own
 tree.
 
@@ -113,9 +113,12 @@ converter's own output pins must repeat this pattern: 14 pins at 0.96 um in
 the order above, and the groups at exactly 49.968 um from one lane to the
 next, lane 0 at the west. The routes from the converter then have the same
 length and layer for every lane, which the capture window depends on.
-Each converter pin drives one ``BUFx4f_ASAP7_75t_L`` in a row at
-y = 1.35 um, straight below its lane pin and at the same place under every
-lane, so every converter output sees the same load.
+Each ``rx_fclk`` pin drives one ``BUFx4f_ASAP7_75t_L`` and each
+``rx_data`` and ``rx_frame`` pin two ``HB4xp67_ASAP7_75t_R`` delay cells in
+series, in a row at y = 1.35 um, straight below the lane pin and at the same
+place under every lane, so every converter output sees the same load. The
+delay cells give the data and frame inputs the hold that shift mode needs
+(see `Timing models`_ for what they cost the capture window).
 
 Ports and budgets
 -----------------
@@ -179,14 +182,16 @@ converter lanes are timed at the pins against their own forwarded clock.
 
 Every input is timed with a BUFx4 driver and every output with a 5 fF load.
 The pulse programmer and the DMA engine are balanced to the mean
-``core_clk`` arrival at the block's 174 ``core_clk`` port registers, which is
-403.3 ps at SS in the release run, counted from the ``core_clk`` pin with no
-driving cell. Their registers' clock must therefore arrive 403.3 ps after
-the edge at the block's ``core_clk`` pin. The AHB-Lite master is balanced in
-the same way to the mean ``hclk`` arrival at the 81 ``hclk`` port registers,
-516.7 ps at SS. ``avg_top_insertion.txt`` gives the mean arrival over all the
-top's registers (381.9 ps at SS in the release run), which the lane's own
-file gives for the lane (125.2 ps).
+``core_clk`` arrival over all of the block's ``core_clk`` registers, lanes
+included, which is 382.6 ps at SS in run top-route-eleventh, counted from
+the ``core_clk`` pin with no driving cell; the block's 174 ``core_clk`` port
+registers lie within 41.9 ps of it (44.4 ps allowed). Their registers' clock
+must therefore arrive 382.6 ps after the edge at the block's ``core_clk``
+pin. The AHB-Lite master is balanced in the same way to the mean ``hclk``
+arrival, 465.9 ps at SS, and the 81 ``hclk`` port registers lie within
+8.4 ps of it. ``avg_top_insertion.txt`` gives the mean arrival over the top's
+own registers as the clock stage saw it (359.5 ps at SS), and the lane's
+own file gives the lane's (125.2 ps).
 
 Timing models
 ~~~~~~~~~~~~~
@@ -207,10 +212,10 @@ output group, from each group's worst path. An arc passes within 5 ps, which
 covers the model's interpolation over the load on its outputs. The check
 judges the nominal arcs and shows the derated ones. ``make
 handoff-check-fail`` writes the SS model again with the driving cell left on
-every clock port and must see the check fail. The figures below are from the
-release run.
+every clock port and must see the check fail. The figures below are from
+run top-route-eleventh.
 
-.. list-table:: Top model against the top's own timing at SS (run release-1.0, ps)
+.. list-table:: Top model against the top's own timing at SS (run top-route-eleventh, ps)
    :header-rows: 1
 
    * - Group
@@ -221,97 +226,103 @@ release run.
      - Margin to keep
    * - Pulse programmer
      - Setup
-     - -89.0
-     - -89.0
-     - -60.1
-     - 28.9
+     - -134.8
+     - -134.8
+     - -107.6
+     - 27.3
    * - Pulse programmer
      - Hold
-     - 236.8
-     - 236.7
-     - 263.6
-     - 26.9
+     - 199.0
+     - 199.0
+     - 225.1
+     - 26.1
    * - ``dma_ready``
      - Setup
-     - 32.2
-     - 32.2
-     - 69.1
-     - 36.9
+     - 59.2
+     - 59.2
+     - 96.6
+     - 37.4
    * - ``dma_ready``
      - Hold
-     - 251.1
-     - 251.1
-     - 277.3
-     - 26.3
+     - 235.3
+     - 235.3
+     - 260.6
+     - 25.4
    * - DMA outputs
      - Clock to output, late
-     - 741.1
-     - 740.8
-     - 778.2
-     - 0.4
+     - 756.0
+     - 755.7
+     - 793.5
+     - 0.3
    * - DMA outputs
      - Clock to output, early (hold)
-     - 501.1
-     - 525.4
-     - 476.0
-     - 23.1
+     - 478.4
+     - 499.2
+     - 454.5
+     - 19.7
    * - AHB-Lite inputs
      - Setup
-     - 39.5
-     - 39.5
-     - 78.1
-     - 38.6
+     - 0.3
+     - 0.3
+     - 33.3
+     - 33.1
    * - AHB-Lite inputs
      - Hold
-     - 348.4
-     - 348.4
-     - 381.6
-     - 33.2
+     - 317.4
+     - 317.4
+     - 347.4
+     - 30.0
    * - AHB-Lite outputs
      - Clock to output, late
-     - 883.2
-     - 881.8
-     - 927.3
-     - 1.4
+     - 838.3
+     - 837.3
+     - 879.1
+     - 1.0
    * - AHB-Lite outputs
      - Clock to output, early (hold)
-     - 753.1
-     - 783.3
-     - 715.5
-     - 28.7
+     - 702.5
+     - 731.1
+     - 667.4
+     - 27.2
    * - Converter lane, each of eight
      - Setup
-     - 7.8
-     - 7.8
-     - 9.6
-     - 1.7
+     - 187.7
+     - 187.7
+     - 198.8
+     - 11.1
    * - Converter lane, each of eight
      - Hold
-     - 32.0
-     - 32.0
-     - 33.8
-     - 1.8
+     - -112.6
+     - -112.6
+     - -104.3
+     - 8.3
 
 The model's column is read without derates, and the derated column of the
 outputs adds 5% to the model's clock-to-output arcs as your chip timing
-will. All 24 judged arcs lie within 1.4 ps of the top's nominal timing. The
+will. All 24 judged arcs lie within 1.0 ps of the top's nominal timing. The
 early clock to output is shown but not judged, because the model has one
 clock-to-output arc for each output, the late one, which also serves hold.
 The margin is the amount by which the model is optimistic against the
 derated timing that sign-off reads, and you must keep it as extra setup or
 hold on that group when you time the chip with the model. The converter
-lanes need almost none, because their paths run almost entirely inside the
-lanes, whose own models carry no derates either.
+lanes need 11.1 ps of setup and 8.3 ps of hold, the derates of the two
+delay cells in front of each lane pin; the rest of their paths runs inside
+the lanes, whose own models carry no derates either. The delay cells move
+the window in which the converter's data must be valid at the block's pins
+145 to 180 ps earlier than the lane pins alone need it (release 1.0 had a
+setup arc of 7.8 ps and a hold arc of 32.0 ps). The budget of `Ports and
+budgets`_, data valid from 280 ps before to 280 ps after each edge, still
+covers it, with 54.2 ps of capture setup slack at SS (`Lane table`_).
 
-At FF, where hold is signed off, all 24 judged arcs again lie within 1.1 ps
-of the top's nominal timing, and the margins are smaller: 15.9 ps of hold on
-the pulse programmer, 15.6 ps on ``dma_ready``, 19.9 ps on the AHB-Lite
-inputs, and 9.3 ps and 13.3 ps of output hold on the DMA and AHB-Lite
-outputs.
+At FF, where hold is signed off, all 24 judged arcs again lie within 0.6 ps
+of the top's nominal timing, and the margins are smaller: 15.7 ps of hold on
+the pulse programmer, 15.2 ps on ``dma_ready``, 17.6 ps on the AHB-Lite
+inputs, 4.2 ps on the converter lanes, and 9.2 ps and 12.3 ps of output hold
+on the DMA and AHB-Lite outputs.
 
 With the driving cell left on the clock ports, the SS check fails on all 24
-arcs. Every ``core_clk`` arc moves by 21.2 to 21.5 ps, every ``hclk`` arc by
-20.5 to 21.9 ps, and the ``rx_fclk`` arcs by 5.7 to 6.4 ps.
+arcs. The ``core_clk`` and ``hclk`` arcs move by 18.0 to 47.6 ps, and the
+``rx_fclk`` arcs by 5.7 to 6.4 ps.
 
 Clocks
 ------
@@ -327,27 +338,27 @@ Clocks
    * - ``core_clk``
      - 888.9 ps
      - North edge, centre
-     - 403.3 ps mean at the 174 port registers; 479.5 ps at most over
+     - 382.6 ps mean over its registers; 462.4 ps at most over
        23,528 sinks, flat with derates
-     - Port skew 16.4 ps (44.4 ps allowed); flat spread 125.4 ps against
+     - Port skew 41.9 ps (44.4 ps allowed); flat spread 129.5 ps against
        100 ps (open)
    * - ``rx_fclk[k]``
      - 888.9 ps, any phase
      - South edge, below lane k
      - 67.7 to 80.2 ps at the capture flops (39.6 to 46.7 ps at FF)
-     - Capture spread 0.9 ps at SS and FF
+     - Capture spread at most 1.8 ps at SS and 1.2 ps at FF
    * - ``hclk``
      - 2.5 ns
      - East edge
-     - 516.7 ps mean at the 81 port registers
-     - Port skew 8.9 ps (125 ps allowed)
+     - 465.9 ps mean over its registers
+     - Port skew 8.4 ps (125 ps allowed)
    * - ``scan_clk``
      - 10 ns, shift only
      - West edge
-     - 485.4 ps mean over the 10,774 top registers in shift mode
-     - Port skew 42.6 ps (500 ps allowed)
+     - 470.9 ps mean over the 10,774 top registers in shift mode
+     - Port skew 51.9 ps (500 ps allowed)
 
-Every figure is from run release-1.0 at SS. Clock slew is at most 51.0 ps
+Every figure is from run top-route-eleventh at SS. Clock slew is at most 42.5 ps
 at TT on the top's register clock pins, against 60 ps.
 
 The four functional clocks are asynchronous to each other. Each
@@ -393,19 +404,20 @@ drops add.
    * - Top, pins to lane and SRAM pins
      - 2%
      - 12.6 mV
-     - 1.15% on ``VSS``, 1.09% on ``VDD``, lanes included
+     - 1.01% on ``VSS``, 1.14% on ``VDD``, lanes included
    * - Your grid, to the block's pins
      - none left
      -
      -
 
 Sign-off solves the drop at TT (0.7 V) with the sustained workload's power,
-so the measured figures are shares of 0.7 V, from run release-1.0. The drop
-map of each net is in that run's record.
+so the measured figures are shares of 0.7 V, the lane's from run
+release-1.0 and the top's from run top-route-eleventh. The drop map of each
+net is in those runs' records.
 
-In the sustained workload the block draws 234.9 mW at TT (run release-1.0).
-The eight lanes take 117.8 mW (14.73 mW each, from the lane's own
-sign-off), the top's cells and the SRAMs' Liberty power 77.1 mW, and a
+In the sustained workload the block draws 234.0 mW at TT (run
+top-route-eleventh). The eight lanes take 117.8 mW (14.73 mW each, from the
+lane's own sign-off), the top's cells and the SRAMs' Liberty power 76.2 mW, and a
 further 2.5 mW is assumed for each of the sixteen SRAMs (40 mW). The SRAM
 figures are estimates, not measurements.
 
@@ -431,7 +443,7 @@ included, and one or two lockup latches, placed wherever the chain passes
 from one clock tree to another. The flops are SDFH cells with only an
 inverted output, so every chain inverts each bit once per flop. Every chain
 shifted intact through the routed netlists of both levels in run
-release-1.0.
+top-route-eleventh.
 
 To enter scan mode, you stop your functional traffic, set ``scan_mode`` to
 1 while ``scan_en`` is 0, and then start ``scan_clk``. You shift with
@@ -492,10 +504,10 @@ worst setup and hold slack of its 13 capture flops, the spread of their
 data-to-clock arrival late and early (the lane's skew, limited to 40 ps by
 the specification), the skew of ``rx_fclk`` across them and the range of
 ``rx_fclk`` insertion to them. The table is generated by ``make
-handoff-lane-table`` from the lane table check of ``make checks`` on the
-release run (run release-1.0). Every row meets the lane targets.
+handoff-lane-table`` from the lane table check of ``make checks`` on run
+top-route-eleventh. Every row meets the lane targets.
 
-.. Generated by flow/handoff/lane_table.py from build/checks/lane_table.csv, run release-1.0
+.. Generated by flow/handoff/lane_table.py from build/checks/lane_table.csv, run top-route-eleventh
 
 .. list-table::
    :header-rows: 1
@@ -510,149 +522,141 @@ release run (run release-1.0). Every row meets the lane targets.
      - rx_fclk insertion (ps)
    * - ``lane[0].u_lane``
      - SS
-     - 251.4
-     - 223.0
-     - 0.8
-     - 0.9
+     - 54.2
+     - 365.6
+     - 1.2
+     - 1.4
      - 0.8
      - 67.7 to 80.2
    * - ``lane[1].u_lane``
      - SS
-     - 251.4
-     - 222.9
-     - 0.8
-     - 0.9
+     - 54.2
+     - 365.5
+     - 1.2
+     - 1.3
      - 0.8
      - 67.7 to 80.2
    * - ``lane[2].u_lane``
      - SS
-     - 251.4
-     - 222.9
-     - 0.7
-     - 0.9
+     - 54.2
+     - 365.7
+     - 1.5
+     - 1.8
      - 0.8
      - 67.7 to 80.2
    * - ``lane[3].u_lane``
      - SS
-     - 251.4
-     - 222.9
-     - 0.8
-     - 0.9
+     - 54.2
+     - 365.4
+     - 1.2
+     - 1.4
      - 0.8
      - 67.7 to 80.2
    * - ``lane[4].u_lane``
      - SS
-     - 251.4
-     - 223.0
-     - 0.8
-     - 0.9
+     - 54.2
+     - 365.4
+     - 1.3
+     - 1.4
      - 0.8
      - 67.7 to 80.2
    * - ``lane[5].u_lane``
      - SS
-     - 251.4
-     - 223.0
-     - 0.7
-     - 0.9
+     - 54.3
+     - 365.8
+     - 1.4
+     - 1.6
      - 0.8
      - 67.7 to 80.2
    * - ``lane[6].u_lane``
      - SS
-     - 251.4
-     - 222.9
-     - 0.8
-     - 0.9
+     - 54.1
+     - 365.4
+     - 1.2
+     - 1.4
      - 0.8
      - 67.7 to 80.2
    * - ``lane[7].u_lane``
      - SS
-     - 251.4
-     - 223.0
-     - 0.7
-     - 0.9
+     - 54.2
+     - 365.4
+     - 1.2
+     - 1.3
      - 0.8
      - 67.7 to 80.2
    * - ``lane[0].u_lane``
      - FF
-     - 258.6
-     - 240.1
-     - 0.7
+     - 171.4
+     - 312.1
      - 0.9
+     - 1.1
      - 0.8
      - 39.6 to 46.7
    * - ``lane[1].u_lane``
      - FF
-     - 258.6
-     - 240.1
-     - 0.7
-     - 0.9
+     - 171.4
+     - 312.0
+     - 0.8
+     - 1.0
      - 0.8
      - 39.6 to 46.7
    * - ``lane[2].u_lane``
      - FF
-     - 258.6
-     - 240.1
-     - 0.7
-     - 0.9
+     - 171.3
+     - 312.1
+     - 1.1
+     - 1.2
      - 0.8
      - 39.6 to 46.7
    * - ``lane[3].u_lane``
      - FF
-     - 258.6
-     - 240.1
-     - 0.7
+     - 171.4
+     - 312.0
      - 0.9
+     - 1.1
      - 0.8
      - 39.6 to 46.7
    * - ``lane[4].u_lane``
      - FF
-     - 258.6
-     - 240.1
-     - 0.7
+     - 171.4
+     - 312.0
      - 0.9
+     - 1.1
      - 0.8
      - 39.6 to 46.7
    * - ``lane[5].u_lane``
      - FF
-     - 258.6
-     - 240.1
-     - 0.7
-     - 0.9
+     - 171.4
+     - 312.2
+     - 1.0
+     - 1.2
      - 0.8
      - 39.6 to 46.7
    * - ``lane[6].u_lane``
      - FF
-     - 258.6
-     - 240.1
-     - 0.7
+     - 171.3
+     - 312.0
      - 0.9
+     - 1.1
      - 0.8
      - 39.6 to 46.7
    * - ``lane[7].u_lane``
      - FF
-     - 258.6
-     - 240.1
-     - 0.7
-     - 0.9
+     - 171.3
+     - 312.0
+     - 0.8
+     - 1.0
      - 0.8
      - 39.6 to 46.7
 
 Open items
 ----------
 
-* The top is not signed off. In the release run it misses setup at SS by
-  26.4 ps on one endpoint (``u_sum.point_i[22]``), in the point add, whose
-  cells the global placer spreads over about 200 um of the north strip.
-  Every other sign-off check of the top passes.
-* In shift mode the converter inputs miss hold into the lanes' capture
-  flops by up to 21.7 ps at SS and 26.6 ps at FF in flat timing, with a
-  minimum input delay of 0 from the top registers' mean ``scan_clk``
-  arrival. Sign-off of the top does not see these paths, because the
-  lane's model times the converter inputs against ``rx_fclk``, which shift
-  mode holds idle. When you time shift mode at the chip level, give these
-  inputs at least 27 ps of hold beyond that minimum delay.
-* The flat ``core_clk`` spread at the registers is 125.4 ps, against 100 ps.
+* The flat ``core_clk`` spread at the registers is 129.5 ps, against 100 ps.
   Of it, 40 ps is the useful skew of the banks' result registers.
+* The ``core_clk`` port skew passes with 2.5 ps to spare at SS (41.9 ps
+  against 44.4 ps): the port registers as a whole arrive about 12 ps after
+  the mean of all ``core_clk`` registers.
 * The lanes' ``scan_out`` is timed in the lane's model from ``rx_fclk``, so
   the eight links from a lane's chain end to the next top register have no
   shift-mode launch at the top. Their functional timing bounds them to one

@@ -97,7 +97,7 @@ handoff-check-fail: $(HANDOFF_OUT)/avg_top/avg_top_slow.lib
 	echo "handoff-check-fail: the check failed on the model with driven clocks, as it must"
 
 # Lane table for the integration notes, from the last 'make checks'
-HANDOFF_LANE_TABLE_RUN ?= top-route-second
+HANDOFF_LANE_TABLE_RUN ?= top-route-eleventh
 .PHONY: handoff-lane-table
 handoff-lane-table:
 	@mkdir -p $(HANDOFF_OUT)

@@ -429,3 +429,23 @@ without macros, as OpenROAD reports it after the stage.
      - 0 (router), DRC passed
      - not read
      - `Release 1.0 <release-1.0.rst>`_
+   * - top-route-eleventh, first ECO
+     - avg_top
+     - point pipeline fence and two delay cells on the converter inputs, to GDS; SIGNOFF FAIL (core_clk port skew 56.5 ps)
+     - +10.7 (sign-off)
+     - 0 (sign-off)
+     - +0.9 (sign-off)
+     - 0
+     - 0 (router), DRC passed
+     - not read
+     - `Top route, eleventh pass <top-route-eleventh.rst>`_
+   * - top-route-eleventh
+     - avg_top
+     - ECO takes out two clock delay buffers above late port registers; SIGNOFF PASS, also with --release (release 1.1)
+     - +10.7 (sign-off)
+     - 0 (sign-off)
+     - +0.9 (sign-off)
+     - 0
+     - 0 (router), DRC passed
+     - not read
+     - `Top route, eleventh pass <top-route-eleventh.rst>`_

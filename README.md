@@ -8,122 +8,127 @@ into four result slots held in sixteen 256 x 64 SRAMs, which stream out to a
 DMA engine. It is built in ASAP7 at a 1.125 GHz core clock as eight copies of
 a hardened lane partition (`avg_lane`) under a top level (`avg_top`).
 
-![Routed top level of release 1.0](runs/release-1.0/avg_top_final.png)
+![Routed top level of release 1.1](runs/top-route-eleventh/avg_top_final.png)
 
-**Status: release 1.0. The lane is signed off and the top is not.** In the
-release run (run release-1.0), both levels were built from an empty build
-folder to GDS. The lane gave SIGNOFF PASS, under the release bars as well.
-The top gave SIGNOFF FAIL: setup at SS misses by 26.4 ps in
-`u_sum`'s point add, whose cells the global placer spreads over about
-200 um of the north strip, and every other timing, clock, power, DRC and
-LVS check passes. The miss stands in signoff/pending with the three ECO
-attempts that did not close it. Of the project's own checks, 6 of 8 pass. Flat timing fails on that setup miss and on shift-mode hold at the converter inputs, and the flat core_clk spread is 125.4 ps against 100 ps. Both stand in signoff/pending.
+**Status: release 1.1. Both levels are signed off.** The lane comes from
+the release run of release 1.0 (run release-1.0), built from an empty build
+folder. The top was built again from its floorplan in that run's build
+folder with the point pipeline's fence, two delay cells on each converter
+data and frame input, and an ECO step for the core_clk port skew (run
+top-route-eleventh). Both levels gave SIGNOFF PASS, also under the release
+bars (`--release`). Of the project's own checks, 7 of 8 pass: the flat
+core_clk spread is 129.5 ps against 100 ps, and stands in signoff/pending.
+No build of the whole design from an empty folder has been made with the
+flow of release 1.1; see the open items.
 
 ## Targets and results
 
-Every figure comes from run release-1.0 unless the last column names
-another run.
+Every figure comes from run top-route-eleventh for the top and run
+release-1.0 for the lane, as the last column says.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained throughput | 1000 points per kilocycle | 1000 points and 1000 readout words per kilocycle | release-1.0 (bench, workload run) |
-| Bench runs | 12 pass | 12 pass on RTL; the gate-level runs pass on the synthesized and final netlists at both levels, from four power-up states each | release-1.0 |
-| Coverage, lines and branches | 90%, 90% | 99.75%, 99.49% | release-1.0 |
-| Mutants caught, top (all, control) | 26 of 30, 14 of 20 | 30 of 30 (and 1 equivalent), 19 of 20 | release-1.0 |
+| Sustained throughput | 1000 points per kilocycle | 1000 points and 1000 readout words per kilocycle | release-1.0, top-route-eleventh (bench, workload run) |
+| Bench runs | 12 pass | 12 pass on RTL; the gate-level runs pass on the synthesized and final netlists at both levels, from four power-up states each | release-1.0, top-route-eleventh |
+| Coverage, lines and branches | 90%, 90% | 99.75%, 99.49% | release-1.0, top-route-eleventh |
+| Mutants caught, top (all, control) | 26 of 30, 14 of 20 | 30 of 30 (and 1 equivalent), 19 of 20 | release-1.0, top-route-eleventh |
 | Mutants caught, lane's own draw | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | release-1.0 |
 | Accumulate loop model | no error | no error, 4,680,312 states | `make model`, not run again in the release run |
 | Lane cells, LANE_TAPS = 5 | about 24,000 | 24,691 synthesized, 25,188 routed | release-1.0 |
-| Top's own cells | 40,000 | 39,703 synthesized, 44,305 after the clock trees, 45,246 routed with the ECO | release-1.0 |
+| Top's own cells | 40,000 | 39,703 synthesized, 44,432 after the clock trees, 45,048 routed with the ECO | top-route-eleventh |
 | Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, also under the release bars (`--release`): setup +1.5 ps at SS, hold +11.8 ps at FF, 14.73 mW | release-1.0 |
-| Top setup, sign-off | no negative slack | **-26.4 ps at SS on 1 of 23,298 endpoints** (`u_sum.point_i[22]`, open); +122.1 ps at TT, +167.8 ps at FF | release-1.0 |
-| Top hold, sign-off | no negative slack | +0.4 ps at SS, +0.9 ps at FF (shift mode, `scan_in[1]` to lane 1) | release-1.0 |
-| Top slew, sign-off | Liberty's limits | 0 pins over, worst 0.305 ns at SS against 0.32 ns | release-1.0 |
-| Top router markers | 0 | 0 in the route stage (2,407 s on 14 threads) and 0 in the ECO's incremental route (599 s) | release-1.0 |
-| Top setup on the global routes, before detailed routing | within 80 ps of met | -54.5 ps after repair, hold +4.9 ps; no overflow | release-1.0 |
+| Top setup, sign-off | no negative slack | +10.7 ps at SS (`u_align.lane[1].stage[0][35]`), +135.7 ps at TT, +174.7 ps at FF | top-route-eleventh |
+| Top hold, sign-off | no negative slack | +4.8 ps at SS, +0.9 ps at FF (both modes, bank 7's `read_data` to `port_data` scan input) | top-route-eleventh |
+| Top slew, sign-off | Liberty's limits | 0 pins over, worst 0.294 ns at SS against 0.32 ns | top-route-eleventh |
+| Top router markers | 0 | 0 in the route stage (2,268 s on 14 threads) and 0 in the ECO's incremental route (528 s) | top-route-eleventh |
+| Top setup on the global routes, before detailed routing | within 80 ps of met | -35.3 ps after repair, hold +7.7 ps; no overflow | top-route-eleventh |
 | Lane capture flops to rx registers' mean | 44.4 ps | 35.2 ps at SS | release-1.0 |
 | Lane DRC, LVS, power, IR drop | pass | pass; 14.73 mW; drop 0.32% on VSS, 0.26% on VDD | release-1.0 |
 | Lane core_clk insertion | 190 ps | 125.2 ps mean at SS (the views' register mean) | release-1.0 |
 | Lane utilization | 58% routed (57 to 59%) | 58.3% (3,484.5 of 5,974.2 um2, sign-off's areas); die 6,370.1 um2 against its 6,470 um2 goal | release-1.0 |
 | Lane hold inside the lane, for flat timing | 5 ps | +11.8 ps at FF, the worst of both modes | release-1.0 |
-| Top regions' density after the tree | 55% | 24 of 24 regions at or under 55% | `make checks-density` on release-1.0 |
-| Top die | 89,000 um2 | 88,479 um2 (399.744 x 221.34 um) | release-1.0 |
-| Top DRC, LVS | pass | DRC passes on 184 of the die's 920 windows with 0 markers judged; LVS passes | release-1.0 |
-| Top clocks, sign-off | 60 ps clock slew; port skew 44.4 ps core_clk, 125 ps hclk | clock slew at most 51.0 ps at TT; port skew 16.4 ps core_clk, 8.9 ps hclk at SS | release-1.0 |
-| Top channels | 12 um at most | 12.00 um routed | `make checks-layout` on release-1.0 |
-| SLVT share | 28% at most | lane 1.2% of 25,188 cells, top 5.8% of 45,222 | `make checks-slvt` on release-1.0 |
-| Scan shift, every chain | shifts intact | 9 of 9 chains shift intact (8 top chains of 3,185 or 3,186 cycles, the lane's of 1,839), routed netlists | `make checks-scan` on release-1.0 |
-| Four-state reset run | no unknown control output | 14 of 14 | `make checks-reset` on release-1.0's synthesis |
-| Lane capture spread | 40 ps | at most 0.9 ps at SS and FF, every lane instance, flat; capture setup at least 251.4 ps and hold 222.9 ps | `make checks-lane-table` on release-1.0 |
-| core_clk insertion, skew, flat | 595 ps, 100 ps | insertion at most 479.5 ps over 23,528 sinks; **spread 125.4 ps** (open) | `make checks-clock` on release-1.0 |
-| Flat timing across both levels | no negative slack | **3 of 16 items fail**: functional setup -26.4 ps at SS (as sign-off), shift-mode hold -21.7 ps at SS and -26.6 ps at FF on the converter inputs (open) | `make checks-flat-timing` on release-1.0 |
-| Static IR drop | 1% lane, 2% top | lane 0.32% on VSS, 0.26% on VDD; top 1.15% on VSS, 1.09% on VDD, lanes included | release-1.0 (sign-off's ir check) |
-| Power in the workload | none | 234.9 mW at TT, of which the lanes 117.8 mW and 40 mW assumed for the SRAMs | release-1.0 |
-| Sign-off at both levels | SIGNOFF PASS | lane SIGNOFF PASS; **top SIGNOFF FAIL** on its setup miss | release-1.0 |
+| Top regions' density after the tree | 55% | 24 of 24 regions at or under 55% | `make checks-density` on top-route-eleventh |
+| Top die | 89,000 um2 | 88,479 um2 (399.744 x 221.34 um) | release-1.0, top-route-eleventh |
+| Top DRC, LVS | pass | DRC passes with 0 markers judged; LVS passes | top-route-eleventh |
+| Top clocks, sign-off | 60 ps clock slew; port skew 44.4 ps core_clk, 125 ps hclk | clock slew at most 42.5 ps at TT; port skew 41.9 ps core_clk, 8.4 ps hclk at SS | top-route-eleventh |
+| Top channels | 12 um at most | 12.00 um routed | `make checks-layout` on top-route-eleventh |
+| SLVT share | 28% at most | lane 1.2% of 25,188 cells, top 5.3% of 45,024 | `make checks-slvt` on top-route-eleventh |
+| Scan shift, every chain | shifts intact | 9 of 9 chains shift intact (8 top chains of 3,185 or 3,186 cycles, the lane's of 1,839), routed netlists | `make checks-scan` on top-route-eleventh |
+| Four-state reset run | no unknown control output | 14 of 14 | `make checks-reset` on top-route-eleventh |
+| Lane capture spread | 40 ps | at most 1.8 ps at SS and 1.2 ps at FF, every lane instance, flat; capture setup at least 54.1 ps and hold 312.0 ps | `make checks-lane-table` on top-route-eleventh |
+| core_clk insertion, skew, flat | 595 ps, 100 ps | insertion at most 462.4 ps over 23,528 sinks; **spread 129.5 ps** (open) | `make checks-clock` on top-route-eleventh |
+| Flat timing across both levels | no negative slack | 16 of 16: functional setup +1.5 ps at SS, hold +4.8 ps at SS and +0.9 ps at FF in both modes | `make checks-flat-timing` on top-route-eleventh |
+| Static IR drop | 1% lane, 2% top | lane 0.32% on VSS, 0.26% on VDD (release-1.0); top 1.01% on VSS, 1.14% on VDD, lanes included (top-route-eleventh) | sign-off's ir check |
+| Power in the workload | none | 234.0 mW at TT, of which the lanes 117.8 mW and 40 mW assumed for the SRAMs | top-route-eleventh |
+| Sign-off at both levels | SIGNOFF PASS | SIGNOFF PASS at both levels, also under the release bars (`--release`) | top-route-eleventh (the lane's data from release-1.0) |
 
 The run names refer to [runs/runs.rst](runs/runs.rst). The SRAM has a
 typical view only, so every figure that times it is an estimate with a 10%
 derate.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the commit that adds this section and the record of run
-release-1.0, tagged `release-1.0`. The release run built both levels from
-commit 0ed1704, whose RTL, constraints and flow the release holds
-unchanged. It contains:
+Release 1.1 is the commit that adds this section and the record of run
+top-route-eleventh, tagged `release-1.1`. It holds the RTL, constraints and
+flow of release 1.0 with three changes to the top's flow (commit 27d7c29):
 
-- the RTL of both levels, frozen at commit a98b841 with the three changes
-  listed in the plan's section on RTL freeze, the testbench, the reference
-  model and the Murphi model of the accumulate loop;
-- the constraints of both levels in the functional and shift modes, and the
-  flow that builds both levels to GDS with `make signoff`;
-- the hand-off that `make handoff` writes from the final databases (GDS,
-  LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of each level, with a
-  manifest), and the integration notes (doc/integration.rst) with the lane
-  table of the release run;
-- the record of the release run (runs/release-1.0.rst) with the tool's
-  lines, both layout pictures and the drop maps.
+- the point pipeline (`u_sum`'s point registers, the phase stage and the
+  capture registers, with their fan-in logic) is placed in one fence of the
+  north strip, which took the routed top from -48.4 ps (run release-1.0) to
+  -20.8 ps before its ECO;
+- each converter data and frame input gets two HB4xp67 delay cells in place
+  of its buffer, which mends the flat shift-mode hold that release 1.0
+  missed at the converter inputs, at a cost in the capture window that the
+  integration notes give;
+- the functional ECO pass takes out the clock tree's delay buffers above
+  core_clk port registers that the routed clock left more than 20 ps late
+  of the registers' mean; in run top-route-eleventh it took out two above
+  the readout's `dma_slot` registers, which stood 56.5 ps late against
+  44.4 ps.
 
-What is open in it is listed below.
+The lane's data, its sign-off and its views are those of run release-1.0.
+The top was built from its floorplan in that run's build folder, so the
+stage hashes kept the lane and the top's synthesis from the empty folder.
+`signoff run` gave SIGNOFF PASS at both levels, also with `--release`,
+`make checks` passed 7 of 8, and `make handoff`, `make handoff-check` and
+`make handoff-check-fail` ran on the result (runs/top-route-eleventh.rst).
+Release 1.0 (tag `release-1.0`, runs/release-1.0.rst) is the same design
+with the top failing setup by 26.4 ps.
 
 ## Open items
 
-- **Top setup at SS: -26.4 ps** on one endpoint, `u_sum.quad_i[0][6]` to
-  `u_sum.point_i[22]` (run release-1.0). The point add's cells stand spread
-  over about 200 um of the north strip, and its long wires on M2 and M3
-  dominate the path. Three ECO attempts on the routed top missed it, because
-  every functional repair reroutes what it changes and those routes came out
-  far slower than the repair's estimate: one round gave -37.2 ps, three
-  rounds with a 5 ps margin -31.4 and then -34.4 ps, and a repair at 1.5
-  times the wire RC -83.4 ps. The SLVT swap pass, which keeps every wire,
-  took -37.2 to -26.4 ps, and every cell on the worst path is now SLVT. The
-  next change is the point pipeline's fence, which took the slack after
-  repair on the global routes from -54.5 to -6.4 ps (run top-route-ninth)
-  and -14.3 ps (run top-route-tenth, stopped in detailed routing).
-- **Flat shift-mode hold on the converter inputs:** -21.7 ps at SS and
-  -26.6 ps at FF into the lanes' capture flops. The shift constraints count
-  each input's minimum delay of 0 from the top registers' mean scan_clk
-  arrival, which the locked limits set for every shift-mode port, and each
-  lane's capture leaf, behind the lane's clock mux, is clocked after it.
-  Sign-off does not see these paths, because the lane views' converter
-  arcs hang on `rx_fclk`, which shift mode holds idle. Two delay cells on
-  each input mended it in run top-route-ninth but cost the capture setup
-  slack (251.4 to 54.2 ps); one cell (run top-route-tenth) kept 171.6 ps of
-  it at the tree stage, and its routed hold was not measured.
-- **Flat core_clk spread 125.4 ps** against 100 ps. The latest sinks are the
-  banks' result registers, which the tree aims 40 ps after the others for
-  the setup of their saturating add, and the derates spread the rest.
+- **Flat core_clk spread 129.5 ps** against 100 ps (run
+  top-route-eleventh). The latest sinks are bank 4's port registers and
+  the banks' result registers, which the tree aims 40 ps after the others
+  for the setup of their saturating add (35.4 ps of setup slack at SS with
+  it, run release-1.0), and the derates spread about 45 ps more.
+- **No empty-folder build with this flow.** Release 1.1 was built in the
+  build folder of run release-1.0; the lane's stages and the top's
+  synthesis were found up to date there by their content hashes. A
+  `make signoff` from an empty folder takes several hours on this machine
+  (run release-1.0) and was not run for this release.
+- The core_clk port skew passes with 2.5 ps to spare at SS. The port
+  registers as a whole arrive about 12 ps after the mean of all core_clk
+  registers, and the registers at the edge share their leaves with
+  registers that are not on port paths, which the ECO step leaves alone.
+- The top's global and detailed routes do not repeat from run to run: from
+  the same tree database, the repair on the global routes left -39.3 ps in
+  run top-route-eleventh against -6.4 ps in run top-route-ninth, and the
+  detailed route of run release-1.0 did not repeat run top-route-eighth's.
+  A rebuild of the top can differ from the release after global routing.
+- The ECO's port-skew step runs inside the functional ECO pass, so it acts
+  only when that pass has setup, hold or slew to repair; a routed top with
+  nothing to repair would keep a late port register.
 - The lanes' `scan_out` reaches the next top register through a lane view
   that times it from `rx_fclk`, so those eight links have no shift-mode
   launch at the top. The lane's chain should end on a `core_clk` register.
-- The top's detailed route did not repeat run top-route-eighth's from the
-  same guides on the same 14 threads (-48.4 ps against -49.2 ps), so a
-  rebuild of the top can differ from the release run after global routing.
 - The ECO stage's full route, for an incremental route that leaves
   markers, has not yet run on any database.
 - The flow scripts were not read again against the team's style for this
   release, because any edit to them makes the stages run again.
-- runs/signoff.csv holds the lane's and the top's figures of run
-  release-1.0.
+- The plan's clock budget table holds the figures of an earlier run.
+- runs/signoff.csv holds the lane's figures of run release-1.0 and the
+  top's of run top-route-eleventh.
 
 ## Using it
 
