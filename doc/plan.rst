@@ -851,38 +851,47 @@ set in derated terms.
      - The lane's slow view
    * - Top sinks, shift mode
      -
-     - 519.3 to 540.8
+     - 493.3 to 519.1
      - Lanes at pin plus 125.2, result registers less 40, balance rounds done
    * - hclk sinks, shift mode
      -
-     - 521.3 to 533.1
-     - Brought to the core tree's target of 537.1
+     - 498.2 to 512.5
+     - Brought to the core tree's target of 513.2
    * - Skew, top, shift mode
      - 25
-     - 21.5
-     - Latest to earliest sink, midway arrivals
+     - 25.8
+     - Latest to earliest sink, midway arrivals; 0.8 ps over the budget
    * - Skew, total
      - 100
-     - 125.9
+     - 129.5
      - Flat, latest late to earliest early arrival (open)
    * - Insertion, latest late
      - 595
-     - 479.2
-     - Flat, bank 6's result registers
+     - 462.4
+     - Flat, bank 4's port_readout register
+   * - Port registers, core_clk
+     - 44.4
+     - 41.9
+     - Sign-off's port skew at SS, against the mean of all core_clk registers
 
-The shift-mode rows come from the clock stage of run top-route-eighth, at SS
-with propagated clocks on placement parasitics, before routing, with the
+The shift-mode rows come from the clock stage of run top-route-eleventh, at
+SS with propagated clocks on placement parasitics, before routing, with the
 lane's views of run lane-route-eighth. They are the balance routine's
 figures after its last round, where ``scan_clk`` reaches every sink of both
 trees. The balance counts each bank's result registers 40 ps early, because
 the tree aims them that much after the others for the setup of their
 saturating add (the reason is given in the top's clock stage). The total
 skew and the insertion come from the flat check on that run's routed top and
-the lane's netlist and parasitics of run lane-route-eighth. The latest sinks
-are bank 6's result registers (479.2 ps late), and the earliest are bank 7's
-port data registers (353.3 ps early). The 40 ps of useful skew, the 45 ps of
-the derates and the remaining 41 ps of spread in the balanced tree make up
-the 125.9 ps, which misses the budget. The figures
+the lane's netlist and parasitics of run release-1.0, which repeated run
+lane-route-eighth. The latest sinks are bank 4's port_readout register
+(462.4 ps late) and the banks' result registers, and the earliest are
+``u_align.lane[0]``'s entries (332.8 ps early). The 40 ps of useful skew,
+the 45 ps of the derates and the spread that routing adds to the balanced
+tree make up the 129.5 ps, which misses the budget. Routing moved some
+leaves far from their estimate: above the readout's ``dma_slot`` registers
+two nets came out 25 ps slower than estimated, and the functional ECO takes
+the balance's delay buffers out above port registers that end up more than
+20 ps late of the registers' mean, so that the port skew holds. The figures
 are estimates, because the SRAM has a typical view only. Once the cells
 from the clock ports to the test clock muxes were resized, the sinks' mean
 arrival in shift mode fell from 537.3 ps to 436.0 ps (run top-route-third).

@@ -126,7 +126,8 @@ with the top failing setup by 26.4 ps.
   markers, has not yet run on any database.
 - The flow scripts were not read again against the team's style for this
   release, because any edit to them makes the stages run again.
-- The plan's clock budget table holds the figures of an earlier run.
+- The top's balanced tree spreads its sinks over 25.8 ps in shift mode before
+  routing, 0.8 ps over the plan's budget of 25 ps (run top-route-eleventh).
 - runs/signoff.csv holds the lane's figures of run release-1.0 and the
   top's of run top-route-eleventh.
 
