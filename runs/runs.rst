@@ -449,3 +449,13 @@ without macros, as OpenROAD reports it after the stage.
      - 0 (router), DRC passed
      - not read
      - `Top route, eleventh pass <top-route-eleventh.rst>`_
+   * - top-eco-trial
+     - avg_top
+     - functional ECO pass alone, clock delay buffers taken out above every late register (trial)
+     - -3.9 (ECO's extraction)
+     - -3.9
+     - +0.9 (ECO's extraction)
+     - 0
+     - 0 (router)
+     - not read
+     - `Top ECO trial <top-eco-trial.rst>`_

@@ -111,6 +111,9 @@ with the top failing setup by 26.4 ps.
   registers as a whole arrive about 12 ps after the mean of all core_clk
   registers, and the registers at the edge share their leaves with
   registers that are not on port paths, which the ECO step leaves alone.
+  A trial that widens the step to every late register (run
+  top-eco-trial) read the port registers within 19.0 ps of the mean, at
+  3.9 ps of setup before the swap pass, and is not yet in the flow.
 - The top's global and detailed routes do not repeat from run to run: from
   the same tree database, the repair on the global routes left -39.3 ps in
   run top-route-eleventh against -6.4 ps in run top-route-ninth, and the
