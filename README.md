@@ -68,8 +68,8 @@ derate.
 
 ## Release 1.1
 
-Release 1.1 is the commit that adds this section and the record of run
-top-route-eleventh, tagged `release-1.1`. It holds the RTL, constraints and
+Release 1.1 is the commit tagged `release-1.1`, which holds this section
+and the record of run top-route-eleventh. It holds the RTL, constraints and
 flow of release 1.0 with three changes to the top's flow (commit 27d7c29):
 
 - the point pipeline (`u_sum`'s point registers, the phase stage and the
