@@ -32,6 +32,7 @@ set eco_clear_ndr 1
 # of the cone comes out more than the goal early. The nets that this
 # changes are unrouted and routed again with the repair's.
 set port_skew_goal 20.0
+set eco_always_edit 1
 set port_inputs {pp_* dma_ready}
 set port_outputs {dma_data* dma_valid dma_last dma_slot*}
 

@@ -148,7 +148,10 @@ proc pass_through {reason} {
   puts "eco: $reason, $eco_from.odb copied through to $eco_to.odb"
   exit 0
 }
-if {!($repair_setup || $repair_hold || $repair_design)} {
+# A level whose own ECO settings edit the routed database sets eco_always_edit
+# to open the functional pass with nothing to repair
+set level_edits [expr {$eco_mode eq "func" && [info exists eco_always_edit] && $eco_always_edit}]
+if {!($repair_setup || $repair_hold || $repair_design || $level_edits)} {
   pass_through "nothing under the margins (setup $eco_setup_margin ps, hold $eco_hold_margin ps)"
 }
 

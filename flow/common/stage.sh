@@ -25,13 +25,21 @@ shift
 
 # Hash the command and the inputs' content. The stage is skipped when the
 # hash equals the one that its last successful run left in OUTPUT.hash.
+# Whole-line comments and blank lines of Tcl and SDC files are left out, so
+# that an edit to comments alone does not rebuild the design.
 for input in "${inputs[@]}"; do
   if [ ! -f "$input" ]; then
     echo "stage: missing input $input for $output" >&2
     exit 1
   fi
 done
-hash=$( { printf '%s\n' "$*"; for input in "${inputs[@]}"; do printf '%s\n' "$input"; cat "$input"; done; } | sha256sum | cut -d' ' -f1)
+content() {
+  case "$1" in
+    *.tcl|*.sdc) sed -e '/^[[:space:]]*#/d' -e '/^[[:space:]]*$/d' "$1" ;;
+    *) cat "$1" ;;
+  esac
+}
+hash=$( { printf '%s\n' "$*"; for input in "${inputs[@]}"; do printf '%s\n' "$input"; content "$input"; done; } | sha256sum | cut -d' ' -f1)
 
 if [ -f "$output" ] && [ -f "$output.hash" ] && [ "$(cat "$output.hash")" = "$hash" ]; then
   echo "stage: $output is up to date"
