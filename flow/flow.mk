@@ -5,22 +5,25 @@ FLOW_THREADS ?= 4
 YOSYS ?= yosys
 OPENROAD ?= openroad
 FLOW_LIB_DIR := $(abspath $(FLOW_BUILD))/lib
-# Each stage keeps a hash of its inputs' content beside its output and runs
-# again only when that content changes, whatever the files' dates
+
+# Rerun stages on content change
+# Each stage keeps a hash of its inputs beside its output and ignores the
+# file dates.
 FLOW_STAGE := flow/common/stage.sh
 FLOW_KIT_LIBS := $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_*_nldm_2*.lib.gz)
 
-# RTL of a level: its own design file if it has one, else the project's
+# List the RTL of a level
 flow_manifest = $(firstword $(wildcard designs/$(1).json) design.json)
 flow_rtl = $(shell jq -r '.files[]' $(call flow_manifest,$(1)))
 
-# Unpacked kit Liberty
+# Unpack the kit Liberty
 $(FLOW_LIB_DIR)/.unpacked: $(FLOW_KIT_LIBS)
 	@mkdir -p $(FLOW_LIB_DIR)
 	@for lib in $(FLOW_KIT_LIBS); do gunzip -c $$lib > $(FLOW_LIB_DIR)/$$(basename $$lib .gz); done
 	@touch $@
 
-# Stages of one level: $(1) level, $(2) target prefix, $(3) make variable prefix
+# Define the stages of a level
+# The arguments are the level, the target prefix and the variable prefix.
 define flow_level
 $(3)_DIR := $(FLOW_BUILD)/$(1)
 $(3)_RTL ?= $$(call flow_rtl,$(1))
@@ -54,8 +57,8 @@ $(2)-cts: $(2)-place
 	  flow/common/cts.tcl flow/common/report.tcl flow/$(1)/setup.tcl $(wildcard flow/$(1)/clock.tcl flow/$(1)/hold.tcl) $$($(3)_CTS_SCRIPTS) -- \
 	  env $$($(3)_ENV) FLOW_TARGET=$(2)-cts $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/common/cts.tcl
 
-# Routing, the ECO on the routed database in a functional and a shift pass, then fill, GDS and
-# the final report
+# Route, repair and finish
+# The ECO runs a functional pass, then a shift pass, on the routed database.
 .PHONY: $(2)-route $(2)-eco $(2)-final
 $(2)-route: $(2)-cts
 	@$(FLOW_STAGE) $$($(3)_DIR)/5_route.odb $$($(3)_DIR)/logs/5_route.log \
@@ -79,12 +82,11 @@ $(2)-final: $(2)-eco
 	  env $$($(3)_ENV) FLOW_FINAL_FROM=5_eco FLOW_TARGET=$(2)-final $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/common/final.tcl
 endef
 
-# ECO passes between the functional pass and the shift pass
-# The top swaps the cells of the paths still under 5 ps of setup slack to
-# SLVT on the routed parasitics (flow/avg_top/eco_swap.tcl). Further
-# functional rounds made the top worse: each reroutes the nets that it
-# changes, and in run release-1.0 those routes came out far slower than the
-# repair's estimate.
+# Add ECO passes before the shift pass
+# The top swaps cells on paths still under 5 ps of setup slack to SLVT, on the
+# routed parasitics (flow/avg_top/eco_swap.tcl). More functional rounds made
+# the top worse, because each reroutes the nets that it changes, and in run
+# release-1.0 those routes came out far slower than the repair estimated.
 space := $(subst ,, )
 eco_pass = $(space)&& env $($(1)_ENV) FLOW_TARGET=$(2)-eco FLOW_ECO_MODE=func FLOW_ECO_FROM=$(4) FLOW_ECO_TO=$(5) \
   $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) $(3)
@@ -93,15 +95,18 @@ LANE_ECO_LAST := 5_eco_func
 TOP_ECO_ROUNDS = $(call eco_pass,TOP,top,flow/avg_top/eco_swap.tcl,5_eco_func,5_eco_swap)
 TOP_ECO_LAST := 5_eco_swap
 
-# Scripts that a level's clock stage sources besides its own
+# List extra clock stage scripts
 TOP_CTS_SCRIPTS := scripts/scan_reorder.tcl
+
+# Define both levels
 $(eval $(call flow_level,avg_lane,lane,LANE))
 $(eval $(call flow_level,avg_top,top,TOP))
-# The top finds the lane views in its own build folder
+
+# Let the top find the lane views
 TOP_ENV += FLOW_BUILD=$(FLOW_BUILD)
 
-# Lane views for the top, one openroad session a corner
-# From the final layout and its extracted parasitics by default
+# Write the lane views for the top
+# One session runs per corner, by default on the final layout and its SPEF.
 LANE_VIEWS_FROM ?= 6_final
 LANE_VIEWS_SDC ?= $(firstword $(LANE_SDC))
 LANE_VIEWS_STAGE := $(word 2,$(subst :, ,$(filter $(LANE_VIEWS_FROM):%,3_place:lane-place 4_cts:lane-cts 6_final:lane-final)))
@@ -117,11 +122,13 @@ lane-views: $(LANE_VIEWS_STAGE)
 	    FLOW_TARGET=lane-views $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/common/views.tcl || exit 1; \
 	done
 
-# TOP_LANE_VIEWS= builds the top against the lane views as they stand
+# Build the top on the lane views
+# Set TOP_LANE_VIEWS empty to use the views as they stand.
 TOP_LANE_VIEWS ?= lane-views
 top-floorplan: $(TOP_LANE_VIEWS)
 
-# Lane cell counts at other tap counts, from a copy of the package
+# Synthesize the lane at other tap counts
+# Each run uses a copy of the package with LANE_TAPS changed.
 LANE_TAP_VARIANTS ?= 3 4
 .PHONY: lane-synth-taps
 lane-synth-taps: $(FLOW_LIB_DIR)/.unpacked

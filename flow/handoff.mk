@@ -1,4 +1,4 @@
-# Hand-off views of both levels
+# Hand-off views
 
 HANDOFF_OUT ?= $(FLOW_BUILD)/handoff
 HANDOFF_LANE_DIR ?= $(FLOW_BUILD)/avg_lane
@@ -7,15 +7,18 @@ HANDOFF_THREADS ?= 2
 HANDOFF_CHECK_CORNERS ?= ss ff
 HANDOFF_WORK := $(HANDOFF_OUT)/work
 HANDOFF_OPENROAD = nice -n 10 $(OPENROAD) -exit -no_init -no_splash -threads $(HANDOFF_THREADS)
-# The top reads the lane's hand-off Liberty through the flow's own setup,
-# which looks for it under FLOW_BUILD/avg_lane/views
+
+# Point FLOW_BUILD at the work folder
+# The setup of the top looks for the lane Liberty under
+# FLOW_BUILD/avg_lane/views, and there it finds the hand-off copy.
 HANDOFF_ENV = FLOW_LIB_DIR=$(FLOW_LIB_DIR) FLOW_BUILD=$(HANDOFF_WORK) FLOW_VIEWS_THREADS=$(HANDOFF_THREADS)
 
 .PHONY: handoff handoff-lane handoff-top handoff-manifest handoff-check handoff-check-fail
 
 handoff: handoff-manifest
 
-# Views of one level from its final database: $(1) level, $(2) its build folder
+# Write the views of one level
+# The arguments are the level and its build folder.
 define handoff_level
 	@echo "handoff: $(1) from $(2)"
 	@for file in 6_final.odb 6_final.gds 6_final.spef; do \
@@ -41,19 +44,23 @@ define handoff_level
 	done
 endef
 
+# Hand off the lane and link its views
 handoff-lane: $(FLOW_LIB_DIR)/.unpacked
 	$(call handoff_level,avg_lane,$(HANDOFF_LANE_DIR))
 	@mkdir -p $(HANDOFF_WORK)/avg_lane
 	@ln -sfn ../../avg_lane $(HANDOFF_WORK)/avg_lane/views
 
+# Hand off the top
 handoff-top: handoff-lane
 	$(call handoff_level,avg_top,$(HANDOFF_TOP_DIR))
 
+# Write the manifest
 handoff-manifest: handoff-top
 	flow/handoff/manifest.sh $(HANDOFF_OUT) $(HANDOFF_LANE_DIR) $(HANDOFF_TOP_DIR)
 
-# The top's Liberty model against the top's own timing, one corner a pass
-# The first session times the routed top, the second reads the model alone.
+# Check the top model per corner
+# The first session times the routed top, and the second reads the model
+# alone.
 $(HANDOFF_OUT)/avg_top/avg_top_slow.lib:
 	$(MAKE) --no-print-directory handoff
 
@@ -77,8 +84,9 @@ handoff-check: $(HANDOFF_OUT)/avg_top/avg_top_slow.lib
 	  [ $$status -eq 0 ] || exit 1; \
 	done
 
-# The same check on an SS model written with the driving cell left on the
-# clock ports, which it must fail
+# Check that a driven-clock model fails
+# The same check runs on an SS model written with the driving cell left on the
+# clock ports, and it must fail.
 handoff-check-fail: $(HANDOFF_OUT)/avg_top/avg_top_slow.lib
 	@test -f $(HANDOFF_OUT)/check/avg_top_ss_nominal.csv || $(MAKE) --no-print-directory handoff-check HANDOFF_CHECK_CORNERS=ss
 	@mkdir -p $(HANDOFF_OUT)/check_fail
@@ -96,7 +104,8 @@ handoff-check-fail: $(HANDOFF_OUT)/avg_top/avg_top_slow.lib
 	if [ $$status -eq 0 ]; then echo "handoff-check-fail: FAIL, the check passed the model with driven clocks"; exit 1; fi; \
 	echo "handoff-check-fail: the check failed on the model with driven clocks, as it must"
 
-# Lane table for the integration notes, from the last 'make checks'
+# Write the lane table
+# The table for the integration notes is taken from the last make checks run.
 HANDOFF_LANE_TABLE_RUN ?= top-route-eleventh
 .PHONY: handoff-lane-table
 handoff-lane-table:

@@ -3,10 +3,11 @@
 set block [ord::get_db_block]
 set core_net [$block findNet core_clk]
 
-# Take the clock gates and the scan clock mux off core_clk
-# The tree builder drives every sink that is not a register from a tree of
-# its own behind one more buffer, which cost the registers about 45 ps at SS.
-# They are put back on the finished tree below.
+# Detach the gates and scan mux
+# The clock gates and the scan clock mux are taken off core_clk. The tree
+# builder drives every sink that is not a register from a separate tree
+# behind one more buffer, which cost the registers about 45 ps at SS. They are
+# put back on the finished tree below.
 set gate_pins {}
 set mux_pins {}
 foreach iterm [$core_net getITerms] {
@@ -21,10 +22,10 @@ foreach iterm [concat $gate_pins $mux_pins] {
 }
 puts "clock: [llength $gate_pins] clock gates and [llength $mux_pins] scan mux pins taken off core_clk"
 
-# Build the register, gated and rx_fclk trees in one run
+# Build the core, gated and rx trees
 # SLVT buffers and leaves of up to 30 sinks keep the register tree four
 # buffers deep, inside the 190 ps insertion budget at SS. The tree is about
-# 1% of the cells, so the SLVT share stays far below its limit.
+# 1% of the cells, and the SLVT share stays far below its limit.
 set clock_nets {core_clk rx_clk}
 foreach iterm $gate_pins {
   lappend clock_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
@@ -34,10 +35,10 @@ clock_tree_synthesis -clk_nets [join $clock_nets " "] \
   -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 40 \
   -sink_clustering_buffer BUFx12_ASAP7_75t_SL -repair_clock_nets
 
-# Take the rx tree's middle level out
-# Its leaves hang straight on the root, so that the rx registers' mean comes
-# one level sooner and stays within 5% of the period of the capture flops,
-# whose leaf skips the tree (below).
+# Remove the middle rx level
+# The leaves are hung on the root, so that the mean arrival at the rx
+# registers comes one level sooner. It then stays within 5% of the period of
+# the capture flops, whose leaf skips the tree (below).
 set rx_root [[$block findInst clkbuf_0_rx_clk] findITerm Y]
 set rx_root_net [$rx_root getNet]
 set middle {}
@@ -60,9 +61,10 @@ foreach inst $middle {
 }
 puts "clock: [llength $middle] middle rx buffers taken out"
 
-# Hang the gates on the root buffer's output
-# They stand near the middle of the lane, where the root is placed, and a gate
-# with its own two-level tree then matches the three buffers below the root.
+# Hang the gates on the root
+# The gates stand near the middle of the lane, where the root is placed, and
+# a gate with its two-level tree then matches the three buffers below the
+# root.
 set root_net ""
 foreach iterm [$core_net getITerms] {
   if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
@@ -74,25 +76,21 @@ foreach iterm $gate_pins {
 }
 puts "clock: gates hung on [$root_net getName]"
 
-# Hang the scan clock mux on the core_clk port net
-# In scan mode it clocks the 13 capture flops, whose converter inputs the
-# tester may change right after the registers' mean clock arrival. From a
-# leaf their clock came 189 ps too late for hold on those inputs, and from the
-# root buffer still 107 ps. Ahead of the root it comes before the registers'
-# clock, and the lockup latch where the chain leaves them takes up that skew
-# in shift.
+# Hang the scan mux on the port net
+# In scan mode the mux clocks the 13 capture flops, whose converter inputs the
+# tester may change right after the mean register clock arrival. From a leaf
+# their clock came 189 ps too late for hold on those inputs, and from the root
+# buffer still 107 ps. Ahead of the root it comes before the register clock,
+# and the lockup latch where the chain leaves them absorbs that skew in shift.
 foreach iterm $mux_pins {
   $iterm connect $core_net
   puts "clock: [[$iterm getInst] getName] hung on [$core_net getName]"
 }
 
-# Put the 13 capture flops on a leaf of their own, straight on the capture
-# clock mux
-# In scan mode they take core_clk through the mux, and the tester may change
-# their converter inputs right after the registers' mean clock arrival. Behind
-# the mux and three levels of the rx tree they missed hold by 71 ps at SS, so
-# the mux's gates are upsized and the leaf skips the rx tree's two upper
-# levels.
+# Upsize the capture clock mux
+# Behind the mux and three levels of the rx tree, the capture flops missed
+# scan-mode hold by 71 ps at SS. The mux gates are upsized, and the flops get
+# a leaf straight on the mux that skips the two upper rx levels.
 set rx_net [$block findNet rx_clk]
 set mux_cells {}
 foreach iterm [$rx_net getITerms] {
@@ -120,6 +118,8 @@ foreach inst [lsort -unique $mux_cells] {
   $inst swapMaster [[ord::get_db] findMaster $name]
   puts "clock: [$inst getName] resized to $name"
 }
+
+# Put the capture flops on one leaf
 set captures {}
 set xs {}
 set ys {}
@@ -144,10 +144,13 @@ $leaf setLocation [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$
   [expr {[tcl::mathfunc::max {*}$ys] + 2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 $leaf setPlacementStatus PLACED
 puts "clock: [llength $captures] capture flops on [$capture_net getName]"
+
+# Legalize the new leaf
 detailed_placement
 
-# Read the constraints again with the tree built, so that the clocks are
-# propagated and the port budgets count from the measured arrival
+# Read the SDC again with the tree built
+# The clocks are then propagated, and the port budgets count from the
+# measured arrival.
 set clock_tree_built 1
 read_sdc [lindex $sdc_files 0]
 estimate_parasitics -placement

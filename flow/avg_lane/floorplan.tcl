@@ -3,12 +3,11 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Outline
-# The width is fixed by the converter's lane pitch. The height is set so that
-# the cells and taps of the routed lane fill 58% of the core. The routed area
-# is the scan-swapped area grown by 7.2%, the growth measured from scan swap
-# to routing in run lane-route-fifth, and the height is rounded to the
-# nearest pair of rows.
+# Size the outline
+# The width is fixed by the converter's lane pitch. The height makes the cells
+# and taps of the routed lane fill 58% of the core, and is rounded to a pair
+# of rows. The routed area is taken as the scan-swapped area grown by 7.2%,
+# as measured from scan swap to routing in run lane-route-fifth.
 set die_width 46.08
 set core_margin_x 1.08
 set core_margin_y 1.08
@@ -30,10 +29,10 @@ initialize_floorplan -site $site \
   -core_area [list $core_margin_x $core_margin_y [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
-# Converter pins
+# Place the converter pins
 # The 14 south pins sit on M5 at 0.96 um, a multiple of both the M5 and the
 # M7 pitch, so that the top can repeat them straight below. The clock is in
-# the middle, with the sample bits and the frame to either side.
+# the middle, with the sample bits and the frame on either side.
 set pitch 0.96
 set south {}
 foreach port [get_ports {rx_data* rx_frame}] {
@@ -52,10 +51,10 @@ foreach pin $south {
   set first [expr {$first + $pitch}]
 }
 
-# Core pins on the north edge
-# They stand in groups on M5 at six tracks, in the order in which the top's
-# logic above meets them: the register port, reset and scan controls west of
-# the clock, the scan output and lane words east of it.
+# Place the north pins
+# They are grouped on M5 every six tracks, in the order in which the logic of
+# the top meets them. The register port, reset and scan controls go west of
+# the clock, and the scan output and lane words go east of it.
 proc port_names {patterns} {
   set names {}
   foreach pattern $patterns {
@@ -86,10 +85,10 @@ if {$centre - $step * [llength $west] < $core_margin_x || $x - $step > $die_widt
   error "floorplan: north pins do not fit on the edge"
 }
 
-# Taps at the kit's spacing
+# Insert taps at kit spacing
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
 
-# Power grid on M1, M2 and M5, with the supply pins on the M5 stripes
+# Build the power grid
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect

@@ -5,7 +5,7 @@ set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set core [$block getCoreArea]
 
-# Cells already standing in a row, as x intervals
+# List occupied spans in a row
 proc occupied {y} {
   set intervals {}
   foreach inst [$::block getInsts] {
@@ -20,8 +20,9 @@ proc occupied {y} {
   return $intervals
 }
 
-# Put an instance at the first free site at or right of x in the row at y,
-# at least gap from its neighbours, and fix it there
+# Fix a cell at a free site
+# The site is the first at or right of x in the row at y, at least gap from
+# the neighbours.
 proc place_fixed {inst x y {gap 0}} {
   set width [[$inst getMaster] getWidth]
   set x [expr {$x - ($x - [$::core xMin]) % $::site_width}]
@@ -44,12 +45,12 @@ proc place_fixed {inst x y {gap 0}} {
   $inst setPlacementStatus FIRM
 }
 
-# Capture flops
-# Each converter input's flop stands in one of the two bottom rows, right
-# above its pin, so that data and clock reach all thirteen over short and
-# equal wires under one clock leaf. Repair may widen a fixed flop up to
-# SDFHx4, which grows it to the right, so each flop keeps that much room from
-# its neighbours, and the rows alternate in pin order to leave space for it.
+# Fix the capture flops
+# The flop of each converter input is placed in one of the two bottom rows
+# right above its pin, so that data and clock reach all 13 over short, equal
+# wires under one clock leaf. Repair may widen a fixed flop up to SDFHx4,
+# which grows it to the right. Each flop keeps that much room from its
+# neighbours, and the rows alternate in pin order to leave space for it.
 set capture_pins {}
 foreach bterm [$block getBTerms] {
   if {![regexp {^(rx_data\[[0-9]+\]|rx_frame)$} [$bterm getName]]} {
@@ -80,7 +81,7 @@ if {$captures != 13} {
   puts "place: expected 13 capture flops"
 }
 
-# Put the cell that drives their clock (the scan clock mux) over the clock pin
+# Fix the scan clock mux over rx_fclk
 set clock_pin [$block findBTerm rx_fclk]
 set pin_box [$clock_pin getBBox]
 foreach net [lsort -unique $clock_drivers] {

@@ -3,16 +3,17 @@
 set input_db $::env(FLOW_OUT)/3_place.odb
 source flow/common/load.tcl
 
-# Level-specific trees and repair, or the stock ones
+# Build trees and repair timing
 if {[file exists flow/$level/clock.tcl]} {
   source flow/$level/clock.tcl
 } else {
-  # Build the trees from LVT buffers
+  # Build LVT buffer trees
   clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -sink_clustering_enable -repair_clock_nets
 
-  # Read the constraints again with the tree built, so that the clocks are
-  # propagated and the port budgets count from the measured arrival
+  # Read the SDC again with the tree built
+  # The clocks are then propagated, and the port budgets count from the
+  # measured arrival.
   set clock_tree_built 1
   read_sdc [lindex $sdc_files 0]
   estimate_parasitics -placement
@@ -23,13 +24,13 @@ if {[file exists flow/$level/clock.tcl]} {
   detailed_placement
 }
 
-# Legality
+# Check legality
 check_placement -verbose
 
-# Tie the supply pins of repair buffers and tree cells
+# Connect supplies of new cells
 global_connect
 
-# Reports and database
+# Write reports and database
 estimate_parasitics -placement
 source flow/common/report.tcl
 stage_report 4_cts

@@ -1,14 +1,9 @@
 # ECO stage
-#
-# One pass a mode, each in a session of its own, since OpenSTA cannot replace
-# one mode's port delays by another's in one session (it stopped on a delay
-# whose reference pin it had dropped). The functional pass repairs setup,
-# slew, capacitance and hold with the scan controls free; the shift pass
-# repairs hold in shift mode, where the paths between the clock domains must
-# hold as well. Each pass routes what it changed, or passes its database
-# through. FLOW_ECO_MODE is func or shift, FLOW_ECO_FROM and FLOW_ECO_TO name
-# the databases.
 
+# Choose the mode and databases
+# Each mode runs in a session of its own, because OpenSTA cannot replace one
+# mode's port delays by another's (it stopped on a delay whose reference pin
+# it had dropped).
 set eco_mode func
 if {[info exists ::env(FLOW_ECO_MODE)]} {
   set eco_mode $::env(FLOW_ECO_MODE)
@@ -26,7 +21,7 @@ if {[info exists ::env(FLOW_ECO_TO)]} {
 }
 set input_db $::env(FLOW_OUT)/$eco_from.odb
 
-# The shift pass reads the shift constraints alone
+# Read the shift SDC first in shift mode
 if {$eco_mode eq "shift"} {
   if {[llength $::env(FLOW_SDC)] < 2} {
     error "eco: the shift pass needs the level's shift constraints as its second SDC"
@@ -39,9 +34,9 @@ set clock_tree_built 1
 read_sdc [lindex $sdc_files 0]
 set block [ord::get_db_block]
 
-# Level settings
-# The level's routing settings come first, so that the ECO routes as the
-# route stage did.
+# Read the level settings
+# The routing settings are read as well, so that the ECO routes as the route
+# stage did.
 set eco_setup_margin 0
 set eco_hold_margin 0
 set eco_slew_margin 0
@@ -52,7 +47,7 @@ if {[file exists flow/$level/route.tcl]} {
 }
 source flow/$level/eco.tcl
 
-# Margins from the environment, for trial runs
+# Override margins for trial runs
 if {[info exists ::env(FLOW_ECO_SETUP_MARGIN)]} {
   set eco_setup_margin $::env(FLOW_ECO_SETUP_MARGIN)
 }
@@ -60,20 +55,19 @@ if {[info exists ::env(FLOW_ECO_HOLD_MARGIN)]} {
   set eco_hold_margin $::env(FLOW_ECO_HOLD_MARGIN)
 }
 
-# Parasitics of the routed database, one read a corner
-# The placement estimate is made first, so that the repairs estimate the
-# nets that they change, and the extraction then replaces it on every net.
+# Read the routed parasitics
+# The placement estimate is made first, so that the repairs can estimate the
+# nets that they change. The SPEF then replaces it on every net.
 estimate_parasitics -placement
 foreach corner $corners {
   read_spef -corner $corner $out/$eco_from.spef
 }
 
-# Scan views of the functional constraints
+# Hold or free the scan controls
 # Setup, slew and capacitance are judged with the scan controls held low, as
-# sign-off's functional mode does. Hold is judged with them free, as in the
-# route stage, so that the shift paths are covered as well.
-# The shift constraints leave them free and time them, so there both are
-# empty.
+# in the functional mode of sign-off. Hold is judged with them free, as in the
+# route stage, to cover the shift paths too. The shift constraints time the
+# scan controls, and there both procs do nothing.
 set scan_ports [get_ports -quiet {scan_en scan_in*}]
 proc scan_held {} {
   if {$::eco_mode eq "func"} {
@@ -86,7 +80,7 @@ proc scan_free {} {
   }
 }
 
-# Worst and total slack at SS and FF, and the slew and load violations
+# Collect slack and violation counts
 proc eco_figures {} {
   set figures [dict create]
   scan_held
@@ -107,6 +101,7 @@ proc eco_figures {} {
   return $figures
 }
 
+# Print the figures
 proc eco_print {when figures} {
   foreach scene {ss ff} {
     puts [format "eco: %s, %s setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1f)" $when $scene \
@@ -117,7 +112,7 @@ proc eco_print {when figures} {
     [dict get $figures slew] [dict get $figures cap]]
 }
 
-# Figures of the routed database
+# Measure the routed database
 set before [eco_figures]
 eco_print "routed" $before
 set setup_worst [expr {min([dict get $before ss setup], [dict get $before ff setup])}]
@@ -127,8 +122,8 @@ if {$eco_mode eq "func"} {
   set repair_hold [expr {$hold_worst < $eco_hold_margin}]
   set repair_design [expr {[dict get $before slew] + [dict get $before cap] > 0}]
 } else {
-  # Setup, slew and load are the functional pass's; shift mode has a 10 ns
-  # period and the same nets
+  # Setup, slew and load are left to the functional pass, because shift mode
+  # has a 10 ns period on the same nets.
   set eco_hold_margin $eco_shift_hold_margin
   set repair_setup 0
   set repair_hold [expr {$hold_worst < $eco_hold_margin}]
@@ -136,7 +131,7 @@ if {$eco_mode eq "func"} {
 }
 puts "eco: $eco_mode mode pass, from $eco_from to $eco_to"
 
-# Pass the routed database through when nothing needs repair
+# Copy the database through unchanged
 proc pass_through {reason} {
   global out eco_from eco_to eco_mode
   stage_report $eco_to
@@ -148,8 +143,10 @@ proc pass_through {reason} {
   puts "eco: $reason, $eco_from.odb copied through to $eco_to.odb"
   exit 0
 }
-# A level whose own ECO settings edit the routed database sets eco_always_edit
-# to open the functional pass with nothing to repair
+
+# Skip the ECO when nothing needs repair
+# A level whose ECO settings edit the database sets eco_always_edit to run
+# the functional pass anyway.
 set level_edits [expr {$eco_mode eq "func" && [info exists eco_always_edit] && $eco_always_edit}]
 if {!($repair_setup || $repair_hold || $repair_design || $level_edits)} {
   pass_through "nothing under the margins (setup $eco_setup_margin ps, hold $eco_hold_margin ps)"
@@ -157,10 +154,10 @@ if {!($repair_setup || $repair_hold || $repair_design || $level_edits)} {
 
 # Check the routed placement
 # An overlap left by an earlier stage would otherwise stop the ECO only after
-# its repair, where it reads as the ECO's own.
+# its repair, where it looks like a fault of the ECO.
 check_placement -verbose
 
-# Pins of a net, ports included
+# List the pins of a net
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -172,11 +169,12 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
+# Test for a signal net
 proc signal_net {net} {
   expr {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}
 }
 
-# Record every cell's master and place and every net's pins
+# Record cells and net pins
 set cells_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -193,7 +191,7 @@ foreach net [$block getNets] {
 }
 puts "eco: [dict size $pins_before] signal nets, $routed_before routed"
 
-# Repair on the routed database
+# Start incremental routing
 remove_fillers
 set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.25
 if {[info exists route_layer_adjustments]} {
@@ -204,9 +202,9 @@ if {[info exists route_layer_adjustments]} {
 global_route -start_incremental
 
 # Hold the nets into dont_touch cells
-# repair_timing -hold skips a dont_touch load but still tries the buffer, and
-# stops with RSZ-3009 when no other load on the net fails. The nets are held
-# through every repair, which also keeps the wires of fixed cells' inputs.
+# repair_timing -hold skips a dont_touch load but still tries to buffer its
+# net, and stops with RSZ-3009 when no other load fails. These nets are held
+# through every repair, which also keeps the input wires of fixed cells.
 set held_nets {}
 foreach inst [$block getInsts] {
   if {![$inst isDoNotTouch]} {
@@ -222,9 +220,9 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $held_nets] nets into dont_touch cells held"
 
-# Repair
-# Repair design skips a net under case analysis, so the scan enable's tree
-# is repaired with the scan controls free.
+# Repair design and timing
+# The scan controls are freed for repair_design, because it skips nets under
+# case analysis and would miss the scan enable tree.
 if {$repair_design} {
   scan_free
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
@@ -244,11 +242,13 @@ if {$repair_hold} {
   }
   scan_held
 }
+
+# Release the held nets
 foreach net $held_nets {
   $net setDoNotTouch 0
 }
 
-# Legalize the new and resized cells around the others, which are held
+# Legalize only the changed cells
 set held {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -288,14 +288,14 @@ dict for {name cell} $cells_before {
 puts [format "eco: cells added %d, resized %d, moved %d, removed %d" \
   [dict get $counts added] [dict get $counts resized] [dict get $counts moved] [dict get $counts removed]]
 
-# Pass the routed database through when the repairs changed nothing
-# The slew count includes pins that repair_design does not take up, and a
-# detailed route with nothing to do still costs a full pass over the die.
+# Stop if no cell changed
+# The slew count includes pins that repair_design ignores, and an idle
+# detailed route still costs a full pass over the die.
 if {[tcl::mathop::+ {*}[dict values $counts]] == 0} {
   pass_through "the repairs changed no cell"
 }
 
-# Unroute every net whose pins changed or moved
+# Unroute the changed nets
 set touched_nets 0
 set unrouted 0
 foreach net [$block getNets] {
@@ -326,15 +326,16 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: $touched_nets nets changed, $unrouted of them still routed and now unrouted, $routed_after nets keep their wires"
+
+# Finish global routing
 global_route -end_incremental -congestion_report_file $out/${eco_to}_congestion.rpt
 global_connect
 
-# Take the clock tree's non-default rules off, where the level asks for it
-# Read back from the database, the router judges the wires that the route
-# stage drew for those nets at the rules' double spacing, and finds them
-# too close to the rails at their pins, where the route stage had passed
-# them. The deck knows only the default rules, and wires drawn at double
-# spacing meet those as well.
+# Clear the clock NDRs if asked
+# Read back from the database, the router judges the clock wires of the route
+# stage at the rules' double spacing and finds them too close to the rails at
+# their pins, where the route stage had passed them. The deck knows only the
+# default rules, which wires drawn at double spacing also meet.
 if {[info exists eco_clear_ndr] && $eco_clear_ndr} {
   set cleared 0
   foreach net [$block getNets] {
@@ -346,16 +347,18 @@ if {[info exists eco_clear_ndr] && $eco_clear_ndr} {
   puts "eco: non-default rules taken off $cleared nets"
 }
 
-# Detailed route
+# Route in detail
 # The router can stop with DRT-1231 on a pin without an access point, on a
-# net that the repair did not touch. It names the pin either as "for PIN (" or
-# as "Pin PIN does not have access point". The nets that it names are then
-# unrouted as well and the route is run again. After a second such stop every
-# signal net is unrouted, keeping the guides, and a third is an error.
+# net that the repair did not touch. The nets of the pins that it names
+# ("for PIN (" or "Pin PIN does not have access point") are unrouted and the
+# route is run again. After a second such stop every signal net is unrouted,
+# keeping the guides, and a third is an error.
 set route_options {}
 if {[info exists route_passes]} {
   lappend route_options -droute_end_iter $route_passes
 }
+
+# Unroute signal nets
 proc unroute_signal_nets {nets} {
   set count 0
   foreach net [lsort -unique $nets] {
@@ -366,6 +369,8 @@ proc unroute_signal_nets {nets} {
   }
   return $count
 }
+
+# Route, retrying on DRT-1231
 proc eco_detailed_route {name} {
   global out eco_to block route_options
   for {set attempt 1} {1} {incr attempt} {
@@ -406,16 +411,18 @@ proc eco_detailed_route {name} {
   }
   return $markers
 }
+
+# Run the incremental route
 set start [clock seconds]
 set markers [eco_detailed_route incremental]
 puts "eco: incremental detailed route done in [expr {[clock seconds] - $start}] s, $markers DRC markers"
 
-# Route every signal net again where the incremental route left markers
-# On the top (run top-route-seventh), the incremental route stopped at 102
-# markers from its third pass to its 24th, shorts between the new buffers'
-# nets and the readout's write words in the strip, which it could not rip
-# up. The stage then unroutes every signal net, routes the die globally
-# again and routes it in detail from those guides, as the route stage does.
+# Reroute the die after markers
+# In run top-route-seventh the incremental route stuck at 102 markers from
+# its third pass to its 24th. They were shorts between the new buffers' nets
+# and the readout's write words in the strip, which it could not rip up.
+# Every signal net is then unrouted and the die is routed globally and in
+# detail again, as in the route stage.
 if {$markers > 0 && ![info exists route_passes]} {
   file copy -force $out/${eco_to}_drc.rpt $out/${eco_to}_drc_incremental.rpt
   set count [unroute_signal_nets [$block getNets]]
@@ -427,21 +434,25 @@ if {$markers > 0 && ![info exists route_passes]} {
 }
 
 # Require a clean route
-# A level that stops its routing after a set number of passes keeps the
-# route stage's markers, so they are left to sign-off there.
+# A level that limits its detailed passes keeps the markers of the route
+# stage, and those are left to sign-off.
 if {$markers > 0} {
   if {![info exists route_passes]} {
     error "eco: detailed route left $markers DRC markers, see $out/${eco_to}_drc.rpt"
   }
   puts "eco: $markers DRC markers left, as the level stops routing after pass [expr {$route_passes + 1}]"
 }
+
+# Check antennas
 check_antennas -report_file $out/${eco_to}_antenna.rpt
 
-# Database, then the figures on extracted parasitics
+# Write database and extract
 write_db $out/$eco_to.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/$eco_to.spef
+
+# Measure on extracted parasitics
 foreach corner $corners {
   read_spef -corner $corner $out/$eco_to.spef
 }
@@ -449,7 +460,7 @@ set after [eco_figures]
 eco_print "after ECO" $after
 stage_report $eco_to
 
-# Before and after table
+# Write the before-and-after table
 set handle [open $out/$eco_to.rpt a]
 puts $handle "\nECO, $eco_mode mode, on extracted parasitics (functional: setup with scan held, hold with scan free), ps"
 puts $handle [format "  %-16s %10s %10s" "" routed "after ECO"]

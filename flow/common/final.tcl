@@ -1,6 +1,6 @@
 # Final stage
 
-# Database of the ECO stage, or of the route stage when run without one
+# Read the ECO or route database
 set input_from 5_route
 if {[info exists ::env(FLOW_FINAL_FROM)]} {
   set input_from $::env(FLOW_FINAL_FROM)
@@ -11,12 +11,11 @@ source flow/common/report.tcl
 set clock_tree_built 1
 read_sdc [lindex $sdc_files 0]
 
-# Fill the free sites, blocked ones too
-# A placement blockage guards only placement, and a site left empty under
-# one leaves the wells beside it without a tap: run top-route-third left 112
-# converter port buffers each in a well of its own. Plain fillers only,
-# because decap cells added after routing can break spacing to the wires.
-# Each flavour needs its own beside its cells.
+# Fill every free site, blocked ones too
+# The placement blockages are removed first. A site left empty under one
+# leaves the wells beside it without a tap, and in run top-route-third that
+# left 112 converter port buffers each in a well of its own. Plain fillers
+# are used, because decaps added after routing can break spacing to wires.
 set blockages [[ord::get_db_block] getBlockages]
 foreach blockage $blockages {
   odb::dbBlockage_destroy $blockage
@@ -30,21 +29,22 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
-# Database and DEF
-# Both are written ahead of extraction, which drops the router's patches.
+# Write the database and DEF
+# Both are written before extraction, which drops the router's patches.
 write_db $out/6_final.odb
 write_def $out/6_final.def
 
-# Technology file for the stream
-# Its LEF paths count from the DEF's folder, so it is written beside the DEF.
+# Write the KLayout technology file
+# It is written beside the DEF, because its LEF paths are relative to the
+# DEF's folder.
 set lyt $out/6_final.lyt
 exec $::env(PYTHON_EXE) $::env(FLOW_HOME)/util/generate_klayout_tech.py \
   --template $platform_dir/KLayout/asap7.lyt --output $lyt \
   --lef-files $tech_lef {*}$cell_lefs {*}$macro_lefs --reference-dir $out
 
-# Stream the GDS with the cells kept as instances of the kit's layouts
-# Hardened blocks come as their own GDS; a macro that the kit gives as an
-# abstract only stays an empty cell, by name.
+# Stream the GDS
+# Cells and hardened blocks are merged from their GDS. A macro that the kit
+# gives only as an abstract stays an empty cell of that name.
 set cell_gds {}
 foreach flavour $flavours {
   lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_${flavour}_220121a.gds
@@ -60,11 +60,10 @@ exec klayout -zz -rd design_name=$top_module -rd in_def=$out/6_final.def \
   -rd in_files=[join $cell_gds " "] -rd seal_file= -rd out_file=$out/6_final.gds \
   -rd tech_file=$lyt -rd layer_map= -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
 
-# Clear the library's and every structure's dates
-# The stream is otherwise the same from the same DEF, and the top's stages
-# hash the lane's GDS, so a dated file would make them rerun after every
-# rebuild of the lane. The dates are the 24 bytes of each BGNLIB and BGNSTR
-# record.
+# Clear the GDS dates
+# The 24 date bytes of every BGNLIB and BGNSTR record are zeroed. The top's
+# stages hash the lane's GDS, and a dated stream would rerun them after every
+# rebuild of the lane.
 set handle [open $out/6_final.gds rb]
 set stream [read $handle]
 close $handle
@@ -87,15 +86,15 @@ close $handle
 unset stream
 puts "final: dates cleared in $cleared GDS records"
 
-# Picture of the routed level
+# Draw the layout picture
 exec $::env(PYTHON_EXE) scripts/layout_image.py $out/6_final.def $out/6_final.png $tech_lef {*}$cell_lefs {*}$macro_lefs
 
-# Report on extracted parasitics
+# Extract parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/6_final.spef
 
-# Empty the SPEF's date for the same reason
+# Clear the SPEF date
 set handle [open $out/6_final.spef]
 set parasitics [read $handle]
 close $handle
@@ -104,6 +103,8 @@ set handle [open $out/6_final.spef w]
 puts -nonewline $handle $parasitics
 close $handle
 unset parasitics
+
+# Report on extracted parasitics
 foreach corner $corners {
   read_spef -corner $corner $out/6_final.spef
 }

@@ -6,15 +6,16 @@ set lib_dir $::env(FLOW_LIB_DIR)
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set site asap7sc7p5t
 
-# Cell flavours, LVT first: flops, ties and clock buffers come from the first
+# List cell flavours, LVT first
+# The flops, ties and clock buffers are taken from the first flavour.
 set flavours {L R SL}
 set cell_lefs {}
 foreach flavour $flavours {
   lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
 
-# Liberty of every flavour at one corner (SS, TT or FF). The compressed
-# files are read from their unpacked copies under build/.
+# List Liberty files at one corner
+# The compressed kit files are read from unpacked copies under build/.
 proc kit_libs {corner} {
   set libs {}
   foreach flavour $::flavours {
@@ -31,9 +32,10 @@ proc kit_libs {corner} {
   return $libs
 }
 
-# Cells kept out of mapping and repair. The fractional drives are barred as in
-# the platform to ease congestion. DFFHQx4 is barred so that every flop maps
-# to DFFHQN, which has an SDFH twin for the scan swap, and synthesis maps no
-# scan flop or clock gate of its own. Repair may still size the scan flops.
+# Bar cells from mapping and repair
+# Fractional drives are barred, as in the platform, to ease congestion.
+# DFFHQx4 is barred so that every flop maps to DFFHQN, which has an SDFH twin
+# for the scan swap. Synthesis gets no scan flops or clock gates, but repair
+# may still size the scan flops.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_*}
 set synth_dont_use_cells [concat $dont_use_cells SDF*]

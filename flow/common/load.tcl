@@ -1,4 +1,4 @@
-# Session set-up shared by the openroad stages
+# OpenROAD session set-up
 
 set level $::env(FLOW_LEVEL)
 set out $::env(FLOW_OUT)
@@ -9,15 +9,17 @@ if {[info exists ::env(FLOW_SDC)] && $::env(FLOW_SDC) ne ""} {
 }
 set_thread_count $threads
 
-# Liberty at SS, TT and FF, with each macro's views as listed. A view is
-# written with its own corner alone loaded.
+# Read Liberty at SS, TT and FF
+# The views stage loads only the corner that it writes (FLOW_CORNERS).
 set corners {ss tt ff}
 if {[info exists ::env(FLOW_CORNERS)]} {
   set corners $::env(FLOW_CORNERS)
 }
 set macro_libs [dict create ss $macro_libs_slow tt $macro_libs_typical ff $macro_libs_fast]
-# The kit's Liberty has timing groups on output pins (STA-1212), and its
-# XOR and half-adder arcs differ between the FF and the SS files (STA-1111)
+
+# Silence two kit Liberty warnings
+# The kit has timing groups on output pins (STA-1212), and its XOR and
+# half-adder arcs differ between the FF and SS files (STA-1111).
 suppress_message STA 1212
 suppress_message STA 1111
 define_corners {*}$corners
@@ -27,7 +29,7 @@ foreach corner $corners {
   }
 }
 
-# Physical views, or the previous stage's database
+# Read the database or netlist
 if {[info exists input_db]} {
   read_db $input_db
 } else {
@@ -39,14 +41,16 @@ if {[info exists input_db]} {
   link_design $top_module
 }
 
-# Functional constraints, with the scan enable and chain inputs left free so
-# that repair buffers them and mends hold on the shift paths. Timing views and
-# sign-off hold them by case analysis.
+# Read the functional SDC
+# The scan enable and chain inputs are left free, so that repair buffers them
+# and mends hold on the shift paths. Timing views and sign-off hold them by
+# case analysis.
 set ::flow_scan_free [expr {![info exists writing_views]}]
 read_sdc [lindex $sdc_files 0]
 
-# Derate every cell and net by 5%, and by 10% the macros that have a
-# typical view only (the same file listed at SS and at FF)
+# Derate cells and nets by 5%
+# Macros with only a typical view (the same file at SS and FF) are derated
+# by 10%.
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
@@ -62,11 +66,12 @@ foreach lib $macro_libs_slow {
   set_timing_derate -late -cell_delay 1.10 [get_lib_cells $library/*]
 }
 
-# Wire parasitics from the platform, with clock wires on M5, whose
-# resistance is well below the platform's clock estimate
+# Set wire RC with clocks on M5
+# The platform's own clock estimate has far more resistance than M5.
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 
+# Set dont-use cells and layers
 set_dont_use $dont_use_cells
 if {[info exists input_db]} {
   set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer

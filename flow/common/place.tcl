@@ -3,38 +3,41 @@
 set input_db $::env(FLOW_OUT)/2_floorplan.odb
 source flow/common/load.tcl
 
-# Level-specific placement constraints
+# Apply level placement constraints
 if {[file exists flow/$level/place.tcl]} {
   source flow/$level/place.tcl
 }
 
-# Place, then stitch the chains by location
+# Place and stitch scan chains
 global_placement -density $place_density -timing_driven -routability_driven -skip_io
 source scripts/scan_stitch.tcl
 
-# Buffer the ports so that each pin has one driver or load next to it. Nets
-# that the floorplan marked do-not-touch keep the buffers it placed.
+# Buffer the ports
+# Nets that the floorplan marked dont_touch keep the buffers that it placed.
 buffer_ports
 
-# Repair slew, capacitance and fanout, then setup at SS
+# Repair slew, cap and fanout
 estimate_parasitics -placement
 repair_design
 detailed_placement
 
-# Repair setup twice, since legalizing after the first round moves long
-# wires enough to cost tens of picoseconds
+# Repair setup in two rounds
+# Legalizing after the first round moves long wires enough to cost tens of
+# picoseconds.
 foreach round {1 2} {
   estimate_parasitics -placement
   repair_timing -setup -setup_margin 0 -repair_tns 100
   detailed_placement
 }
+
+# Mirror cells and check legality
 optimize_mirroring
 check_placement -verbose
 
-# Tie the supply pins of repair buffers and tree cells
+# Connect supplies of new cells
 global_connect
 
-# Reports, database and picture
+# Write reports, database and picture
 estimate_parasitics -placement
 source flow/common/report.tcl
 stage_report 3_place

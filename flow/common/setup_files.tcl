@@ -1,4 +1,4 @@
-# Files named by a level's settings, for the stage hashes
+# Level files for stage hashes
 
 lassign $argv level kind
 source flow/$level/setup.tcl

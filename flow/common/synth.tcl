@@ -5,20 +5,23 @@ yosys -import
 set level $::env(FLOW_LEVEL)
 set out $::env(FLOW_OUT)
 source flow/common/kit.tcl
-# Macros and hardened levels are black boxes, and logic is mapped for a
-# delay below the 888.9 ps period to leave room for wires and derates
+
+# Set level defaults
+# Logic is mapped for 700 ps, well under the 888.9 ps period, to leave room
+# for wires and derates.
 set synth_blackboxes {}
 set synth_delay_ps 700
-# ABC script, which a level may replace with its own
 set synth_abc_script flow/common/abc_speed.script
 source flow/$level/setup.tcl
+
+# Treat macros as black boxes
 foreach lef $macro_lefs {
   lappend synth_blackboxes [file rootname [file tail $lef]]
 }
 set synth_blackboxes [lsort -unique $synth_blackboxes]
 file mkdir $out
 
-# Read cells and macros as boxes
+# Read cell and macro Liberty
 set libs [kit_libs SS]
 foreach lib [concat $libs $macro_libs_typical] {
   if {[file exists $lib]} {
@@ -26,7 +29,7 @@ foreach lib [concat $libs $macro_libs_typical] {
   }
 }
 
-# Elaborate the RTL flat, with the other levels and the macros as black boxes
+# Elaborate the RTL
 set slang_args {-D SYNTHESIS --compat=vcs --ignore-assertions}
 foreach module $synth_blackboxes {
   lappend slang_args --blackboxed-module $module
@@ -35,36 +38,38 @@ read_slang {*}$slang_args --top $top_module {*}$::env(FLOW_RTL)
 setattr -unset init
 hierarchy -check -top $top_module
 
-# Map unpacked arrays to one register per word, as the RTL names them. Left
-# to synth, port sharing merges the align stages into double words that take
-# other names. Read registers stay the RTL's own flops.
+# Map arrays to word registers
+# Each word keeps its RTL name, which port sharing in synth would lose by
+# merging the align stages into double words. The read registers stay as the
+# RTL's flops.
 memory -nowiden -nordff
 
-# Keep the registers that are copied per bank or per lane on purpose apart.
-# Flat synthesis would otherwise merge the eight copies into one flop that
-# drives all of them across the die.
+# Keep copied registers apart
+# Registers copied per bank or per lane are kept, because flat synthesis
+# would merge the eight copies into one flop that drives all of them across
+# the die.
 if {[info exists synth_unmerged_registers]} {
   foreach pattern $synth_unmerged_registers {
     setattr -set keep 1 $top_module/t:\$*ff* $top_module/c:$pattern %i
   }
 }
 
-# Map to generic gates. Keep the state machines in their RTL encoding,
-# because a recoded machine leaves its old state bits as extra unnamed flops
-# and the registers that decode it no longer match the RTL.
+# Map to generic gates
+# State machines keep their RTL encoding, because a recoded machine leaves
+# its old state bits as extra unnamed flops that no longer match the RTL.
 synth -top $top_module -flatten -noabc -nofsm -run :fine
 synth -top $top_module -flatten -noabc -nofsm -run fine: -extra-map +/choices/kogge-stone.v
 
-# Name each flop after the register bit that it holds. This must come before
-# the purge, which keeps only one name of each net and may keep the name of
-# A port of the module that reads the register.
+# Name flops after register bits
+# This must come before the purge, which keeps one name per net and may keep
+# the port name of the module that reads the register.
 splitnets
 yosys rename -wire -suffix _reg {t:$_*FF*}
 chformal -remove
 delete {t:$print}
 opt -purge
 
-# Map flops, then logic for speed at the SS corner
+# Map flops at SS
 set dont_use_args {}
 foreach cell $synth_dont_use_cells {
   lappend dont_use_args -dont_use $cell
@@ -74,27 +79,34 @@ dfflibmap -liberty $seq_lib {*}$dont_use_args
 opt
 setundef -zero
 
+# Write the ABC drive and load
 set constr $out/abc.constr
 set handle [open $constr w]
 puts $handle "set_driving_cell BUFx2_ASAP7_75t_L"
 puts $handle "set_load 3.898"
 close $handle
-# Map to LVT and RVT only. Placement repair moves cells to SLVT where a path
-# needs it, which keeps SLVT well under 28% of the cells.
+
+# Map logic to LVT and RVT
+# SLVT is left to placement repair on the paths that need it, which keeps it
+# well under 28% of the cells.
 set lib_args {}
 foreach lib $libs {
   if {![string match *_SLVT_* $lib]} {
     lappend lib_args -liberty $lib
   }
 }
-# A level may map the logic of some source files first, each with a script
-# of its own, selected by the cells' source attribute
+
+# Map chosen files' logic first
+# A level may map the logic of some source files with another ABC script,
+# selected by the cells' src attribute.
 if {[info exists synth_abc_groups]} {
   foreach {group script} $synth_abc_groups {
     log "synth: mapping the logic from $group.sv with $script"
     abc -script $script {*}$lib_args {*}$dont_use_args -constr $constr -D $synth_delay_ps {t:$_*_} a:src=*/$group.sv:* %i
   }
 }
+
+# Map the remaining logic
 abc -script $synth_abc_script {*}$lib_args {*}$dont_use_args -constr $constr -D $synth_delay_ps
 
 # Clean up and tie constants
@@ -102,6 +114,8 @@ splitnets
 opt_clean -purge
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
 insbuf -buf BUFx2_ASAP7_75t_L A Y
+
+# Write check and area reports
 set title "# Generated by 'make $::env(FLOW_TARGET)' (yosys -c flow/common/synth.tcl)"
 foreach report {1_synth_check.rpt 1_synth_area.rpt} {
   set handle [open $out/$report w]
@@ -139,6 +153,8 @@ foreach line [split $text \n] {
   }
   dict incr flavour_counts $flavour
 }
+
+# Write the cell report
 set handle [open $out/1_synth_cells.rpt w]
 puts $handle "# Generated by 'make $::env(FLOW_TARGET)' (yosys -c flow/common/synth.tcl)"
 puts $handle [format "%-32s %8s" "cell" "count"]

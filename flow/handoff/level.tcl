@@ -1,4 +1,4 @@
-# Netlist and mode constraints of a hardened level
+# Level netlist and constraints
 
 set level $::env(FLOW_LEVEL)
 set mode $::env(HANDOFF_MODE)
@@ -7,8 +7,9 @@ set out $::env(HANDOFF_OUT)
 set corner ss
 source flow/handoff/load.tcl
 
-# Read the mode's SDC as sign-off does, with the tree built, and write it
-# back with every reference pin and case value resolved
+# Write the resolved mode SDC
+# The SDC is read with the tree built, as sign-off reads it, and written back
+# with every reference pin and case value resolved.
 set ::clock_tree_built 1
 set source_sdc [lsearch -inline $sdc_files *_$mode.sdc]
 read_sdc $source_sdc
@@ -24,7 +25,7 @@ puts -nonewline $handle $text
 close $handle
 puts "handoff: wrote $out/${level}_$mode.sdc"
 
-# Write the netlist once, without cells that have no signal pin (taps, fill)
+# Write the netlist without taps or fill
 if {$mode eq "func"} {
   set physical {}
   foreach lib [[ord::get_db] getLibs] {

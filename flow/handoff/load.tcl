@@ -1,4 +1,4 @@
-# Final database of a level with one corner's Liberty
+# Load a level at one corner
 
 source flow/common/kit.tcl
 source flow/$level/setup.tcl

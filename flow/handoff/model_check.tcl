@@ -1,4 +1,4 @@
-# Liberty model of a level against the level's own timing
+# Liberty model check
 
 set level $::env(FLOW_LEVEL)
 set corner $::env(HANDOFF_CORNER)
@@ -6,11 +6,11 @@ set side $::env(HANDOFF_CHECK_SIDE)
 set work $::env(HANDOFF_CHECK_DIR)
 file mkdir $work
 
-# A model arc may differ from the level's own timing by this much, in ps.
-# It covers the model's interpolation over the load on its outputs.
+# Set the arc tolerance in ps
+# It covers the interpolation of the model over the load on its outputs.
 set tolerance 5.0
 
-# Port groups, each timed against one clock
+# Group the ports by clock
 set groups [dict create \
   avg_top {
     {pulse_programmer in {pp_*}}
@@ -25,6 +25,8 @@ set groups [dict create \
     {converter in {rx_data* rx_frame}}
   }]
 set level_groups [dict get $groups $level]
+
+# Add a converter group per lane
 if {$level eq "avg_top"} {
   for {set lane 0} {$lane < 8} {incr lane} {
     set names [list "rx_frame\[$lane\]"]
@@ -35,13 +37,15 @@ if {$level eq "avg_top"} {
   }
 }
 
+# Convert to ps
 proc ps {seconds} {
   return [sta::time_sta_ui $seconds]
 }
 
-# The arc of a port group as write_timing_model defines it, from the group's
-# worst path: setup and hold of an input against the clock pin, and the
-# arrival at an output after the clock edge at the pin
+# Measure the arc of a group
+# The arc is taken from the worst path of the group, as write_timing_model
+# defines it. That is setup and hold of an input against the clock pin, or the
+# arrival at an output after the clock edge at the pin.
 proc group_arc {ports direction check} {
   set path_delay [expr {$check eq "setup" ? "max" : "min"}]
   if {$direction eq "in"} {
@@ -72,6 +76,7 @@ proc group_arc {ports direction check} {
   return [list $clock $port $value]
 }
 
+# Measure every group
 proc group_rows {groups} {
   set rows {}
   foreach group $groups {
@@ -91,6 +96,7 @@ proc group_rows {groups} {
   return $rows
 }
 
+# Write arcs to CSV
 proc write_rows {rows file} {
   set handle [open $file w]
   puts $handle "group,check,clock,port,value_ps"
@@ -102,6 +108,7 @@ proc write_rows {rows file} {
   close $handle
 }
 
+# Read arcs from CSV
 proc read_rows {file} {
   set rows [dict create]
   set handle [open $file]
@@ -114,6 +121,7 @@ proc read_rows {file} {
   return $rows
 }
 
+# Clear every derate
 proc clear_derates {} {
   foreach side {-early -late} {
     set_timing_derate $side -cell_delay 1.0
@@ -125,8 +133,8 @@ proc clear_derates {} {
   }
 }
 
-# Compare the model's arcs with the level's, and return the misses. Only
-# the arcs named in judged can fail.
+# Compare model and level arcs
+# Only the arcs named in judged can fail, and the misses are returned.
 proc compare {design_rows model_rows what tolerance judged} {
   set failed 0
   dict for {key row} $design_rows {
@@ -157,11 +165,12 @@ proc compare {design_rows model_rows what tolerance judged} {
 }
 
 if {$side eq "design"} {
-  # Time the level at one corner with extracted parasitics and the functional
-  # SDC with the scan controls held, in the copy that the views were written
-  # from. The arcs count from the clock pins, so the clock ports must have no
-  # driving cell here either. Sign-off counts every port budget from a
-  # register's clock arrival, so its slack is the same either way.
+  # Time the level
+  # The level is timed at one corner on extracted parasitics, with the copy of
+  # the functional SDC that the views were written from and the scan controls
+  # held. Its clock ports have no driving cell, because the arcs count from
+  # the clock pins. Sign-off slack is the same either way, since it counts
+  # every port budget from the clock arrival at a register.
   set db_file $::env(HANDOFF_DB)
   source flow/handoff/load.tcl
   set ::clock_tree_built 1
@@ -170,12 +179,13 @@ if {$side eq "design"} {
   set rows [group_rows $level_groups]
   write_rows $rows $work/${level}_${corner}_derated.csv
 
-  # Take the derates off and measure again. write_timing_model sets every
-  # derate aside while it measures, so the model's arcs are nominal.
+  # Measure again without derates
+  # write_timing_model sets every derate aside while it measures, and the
+  # arcs of the model are nominal.
   clear_derates
   write_rows [group_rows $level_groups] $work/${level}_${corner}_nominal.csv
 
-  # Write a chip around the level: every port passed through by name
+  # Write a pass-through chip
   set widths [dict create]
   set directions [dict create]
   foreach port [get_ports *] {
@@ -199,11 +209,11 @@ if {$side eq "design"} {
   puts $handle "endmodule"
   close $handle
 
-  # Constrain the chip with its clocks at the level's pins, the same
-  # uncertainty, derates and loads, and every group at zero delay, so that
-  # paths end on the model's own arcs. The clocks must be propagated,
-  # because with ideal clocks OpenSTA takes the model's clock tree delay
-  # off its arcs.
+  # Constrain the chip
+  # The clocks are at the pins of the level, with the same uncertainty,
+  # derates and loads, and every group is at zero delay, so that paths end on
+  # the arcs of the model. The clocks must be propagated, because with ideal
+  # clocks OpenSTA takes the clock tree delay of the model off its arcs.
   set handle [open $work/${level}_chip.sdc w]
   puts $handle "# Generated by openroad flow/handoff/model_check.tcl"
   foreach clock [all_clocks] {
@@ -236,7 +246,7 @@ if {$side eq "design"} {
   exit 0
 }
 
-# Read the model back alone and take the same arcs from it
+# Read the model into the chip
 set model $::env(HANDOFF_MODEL)
 define_corners $corner
 read_liberty -corner $corner $model
@@ -245,14 +255,17 @@ link_design ${level}_chip
 read_sdc $work/${level}_chip.sdc
 puts "model_check: $model read into ${level}_chip"
 
-# Judge the model on nominal delays, which is how it was written, and show
-# how far it stands from the derated timing that sign-off reads when the
-# chip applies the same derates to it
+# Measure the model arcs
+# The model is judged on nominal delays, as it was written. The derated
+# figures show how far it stands from sign-off timing when the chip applies
+# the same derates.
 set derated [group_rows $level_groups]
 clear_derates
 set nominal [group_rows $level_groups]
-# An output's arc is its late clock to output, which write_timing_model
-# also gives for hold, so output hold is shown and not judged
+
+# Judge inputs and output setup
+# The arc of an output is its late clock to output, which write_timing_model
+# also gives for hold. Output hold is therefore shown and not judged.
 set judged {}
 foreach group $level_groups {
   lassign $group name direction
@@ -261,6 +274,8 @@ foreach group $level_groups {
     lappend judged "$name hold"
   }
 }
+
+# Compare and report
 set failed [compare [read_rows $work/${level}_${corner}_nominal.csv] $nominal nominal $tolerance $judged]
 compare [read_rows $work/${level}_${corner}_derated.csv] $derated derated $tolerance {}
 puts "model_check: $level at [string toupper $corner]: [llength $judged] nominal arcs judged, $failed outside $tolerance ps of the level's own timing"
