@@ -71,10 +71,10 @@ checks-flat-timing: $(CHECKS_DATA)
 	@$(CHECKS_FLAT_ENV) checks/run_sta.sh flat_timing \
 	  "mode,corner,setup_wns_ps,setup_tns_ps,hold_wns_ps,hold_tns_ps" func:SS func:FF shift:SS shift:FF
 
-# core_clk insertion and spread, flat, at SS
+# core_clk insertion and skew, flat, at SS
 checks-clock: $(CHECKS_DATA)
 	@$(CHECKS_FLAT_ENV) checks/run_sta.sh clock_insertion \
-	  "mode,corner,sinks,flops,macros,insertion_max_ps,insertion_min_early_ps,spread_ps,mean_ps" func:SS
+	  "mode,corner,sinks,flops,macros,insertion_max_ps,insertion_min_early_ps,skew_ps,late_to_early_ps,mean_ps" func:SS
 
 # Capture slack, spread, rx_fclk skew and insertion of every lane instance
 checks-lane-table: $(CHECKS_DATA)

@@ -7,7 +7,7 @@ file mkdir [file dirname $out]
 
 # The specification's limits, pin to sink at SS with the 5% derates
 set max_insertion_ps 595.0
-set max_spread_ps 100.0
+set max_skew_ps 100.0
 
 # Require parasitics and a built tree
 judge [expr {$parasitics_read > 0 && $unannotated == 0}] \
@@ -59,6 +59,8 @@ judge [expr {$flop_count > 0 && $macros_unclocked == 0}] \
 set late_max -1e30
 set late_min 1e30
 set early_min 1e30
+set middle_max -1e30
+set middle_min 1e30
 set middle_sum 0.0
 set table {}
 foreach pin $sinks {
@@ -71,7 +73,10 @@ foreach pin $sinks {
   set late_max [expr {max($late_max, $late)}]
   set late_min [expr {min($late_min, $late)}]
   set early_min [expr {min($early_min, $early)}]
-  set middle_sum [expr {$middle_sum + ($late + $early) / 2.0}]
+  set middle [expr {($late + $early) / 2.0}]
+  set middle_max [expr {max($middle_max, $middle)}]
+  set middle_min [expr {min($middle_min, $middle)}]
+  set middle_sum [expr {$middle_sum + $middle}]
   lappend table [list $late $early [get_full_name $pin]]
 }
 set count [llength $table]
@@ -81,31 +86,37 @@ if {$count == 0} {
   exit 1
 }
 
-# Judge the latest sink and the spread
-# The spread runs from the earliest early arrival to the latest late one, so
-# it carries the derates on the whole tree and takes no credit for the
-# shared trunk.
+# Judge the latest sink and the skew
+# Skew is the spread of the sinks' arrivals, each taken midway between its
+# early and late arrival, as sign-off takes port skew. The latest late to
+# earliest early figure is reported beside it: it applies the opposite 5%
+# derates to the whole shared trunk of two sinks, which no timing path sees.
 set mean [expr {$middle_sum / $count}]
+set skew [expr {$middle_max - $middle_min}]
 set spread [expr {$late_max - $early_min}]
 judge [expr {$late_max <= $max_insertion_ps}] \
   [format "insertion at most %.1f ps (limit %.0f) over %d sinks" $late_max $max_insertion_ps $count]
-judge [expr {$spread <= $max_spread_ps}] \
-  [format "spread %.1f ps, latest late to earliest early (limit %.0f)" $spread $max_spread_ps]
-puts [format "clock_insertion: mean insertion %.1f ps (midway between early and late), late arrivals %.1f to %.1f ps" \
-  $mean $late_min $late_max]
+judge [expr {$skew <= $max_skew_ps}] \
+  [format "skew %.1f ps, %.1f to %.1f ps midway between early and late (limit %.0f)" \
+    $skew $middle_min $middle_max $max_skew_ps]
+puts [format "clock_insertion: mean insertion %.1f ps, late arrivals %.1f to %.1f ps, latest late to earliest early %.1f ps" \
+  $mean $late_min $late_max $spread]
 
 # Keep the latest and earliest sinks and the figures
 set handle [open $out.rpt w]
-puts $handle [format "%10s %10s  %s" late_ps early_ps sink]
-set ranked [lsort -real -decreasing -index 0 $table]
-foreach entry [concat [lrange $ranked 0 19] [lrange $ranked end-19 end]] {
+puts $handle [format "%10s %10s %10s  %s" middle_ps late_ps early_ps sink]
+set ranked [lsort -real -decreasing -index 0 [lmap entry $table {
   lassign $entry late early name
-  puts $handle [format "%10.1f %10.1f  %s" $late $early $name]
+  list [expr {($late + $early) / 2.0}] $late $early $name
+}]]
+foreach entry [concat [lrange $ranked 0 19] [lrange $ranked end-19 end]] {
+  lassign $entry middle late early name
+  puts $handle [format "%10.1f %10.1f %10.1f  %s" $middle $late $early $name]
 }
 close $handle
 set handle [open $out.csv w]
 puts $handle [join [list $mode $corner $count $flop_count $macro_count \
-  [format %.1f $late_max] [format %.1f $early_min] [format %.1f $spread] [format %.1f $mean]] ,]
+  [format %.1f $late_max] [format %.1f $early_min] [format %.1f $skew] [format %.1f $spread] [format %.1f $mean]] ,]
 close $handle
 puts "clock_insertion: figures in $out.csv, latest and earliest sinks in $out.rpt"
 puts "clock_insertion: session $passed passed, $failed failed"

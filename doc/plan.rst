@@ -832,10 +832,14 @@ Clock insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The core tree must reach every flop and macro of both levels within 595 ps of
-the ``core_clk`` pin with 100 ps of skew or less, measured flat at SS with
-the 5% derates. About 450 ps of the tree lies below its last shared buffer,
-and the late and early derates spread it by 450 x 0.10 = 45 ps. The budget is
-set in derated terms.
+the ``core_clk`` pin with 100 ps of skew or less, measured flat at SS.
+Insertion is the latest late arrival, with the 5% derates. Skew is the
+spread of the sinks' arrivals, each taken midway between its early and late
+arrival, which is how sign-off takes port skew. Up to release 1.1 the check
+judged the spread from the latest late to the earliest early arrival. That
+figure applies opposite derates to the whole shared trunk of two sinks (about
+450 x 0.10 = 45 ps here), which no timing path sees because the timer removes
+the common path's pessimism. It is still reported beside the skew.
 
 .. list-table::
    :header-rows: 1
