@@ -1,5 +1,6 @@
 # Top database with one band window crowded
 
+# Read the top database
 set db_file $::env(CHECK_DB)
 set bad_db $::env(CHECK_BAD_DB)
 if {![file exists $db_file]} {
@@ -16,11 +17,12 @@ set dbu_per_um [$block getDbUnitsPerMicron]
 set lane_pitch 49.968
 set fill 0.8
 
+# Convert to microns
 proc um {dbu} {
   expr {$dbu / double($::dbu_per_um)}
 }
 
-# Collect the macro extents with their halos and the lane columns
+# Collect macro spans and lane columns
 set core [$block getCoreArea]
 set core_x0 [um [$core xMin]]
 set core_y0 [um [$core yMin]]
@@ -52,7 +54,7 @@ if {[llength $lane_x] < 2} {
   exit 1
 }
 
-# Pick the tallest band, a slab of the core that no macro reaches
+# Pick the tallest band free of macros
 set edges [list $core_y0 $core_y1]
 foreach span $macros {
   foreach y $span {
@@ -83,9 +85,9 @@ if {$band eq ""} {
 }
 lassign $band band_y0 band_y1
 
-# Take the window on the middle lane column
-# Step across the columns exactly as the density check does, so that the
-# window edges print the same in both logs.
+# Take the middle lane column's window
+# The columns are stepped as in top_density.tcl so that both logs print the
+# same window edges.
 set window_origin [tcl::mathfunc::min {*}$lane_x]
 set cuts {}
 set x [expr {$window_origin + int(ceil(($core_x0 - $window_origin) / $lane_pitch)) * $lane_pitch}]
@@ -108,9 +110,9 @@ foreach row [$block getRows] {
 }
 set target [expr {$fill * ($window_x1 - $window_x0) * ($band_y1 - $band_y0)}]
 
-# Pack logic cells from outside the window into its rows, left to right
-# The moved cells overlap the ones already there. Only the density figure
-# matters for this copy, and it is never legalized or routed.
+# Pack outside cells into the window rows
+# The moved cells overlap those already there. This copy is only measured,
+# never legalized or routed.
 set moved 0
 set moved_area 0.0
 set row_index 0

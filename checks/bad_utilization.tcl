@@ -1,5 +1,6 @@
 # Lane database with a fifth of its cells removed
 
+# Read the lane database
 set db_file $::env(CHECK_DB)
 set bad_db $::env(CHECK_BAD_DB)
 if {![file exists $db_file]} {
@@ -14,7 +15,7 @@ if {[$block getName] ne "avg_lane"} {
 }
 set dbu_per_um [$block getDbUnitsPerMicron]
 
-# Measure utilization with the layout check's own arithmetic
+# Measure utilization as layout_check does
 proc um {dbu} {
   expr {$dbu / double($::dbu_per_um)}
 }
@@ -41,7 +42,7 @@ set before [utilization $block]
 
 # Remove every fifth logic cell
 # The nets keep their wires, so the copy still reads as routed and only the
-# utilization figure is wrong.
+# utilization is wrong.
 set cells [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "CORE"} continue
   set inst

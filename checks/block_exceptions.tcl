@@ -1,8 +1,8 @@
 # Lower-level exceptions in the flat design
 
-# Read the clocks and exceptions of a block's SDC
-# The SDC runs in an interpreter of its own in which only the clock and
-# exception commands record anything. Objects come back as kind:name.
+# Read a block SDC's clocks and exceptions
+# The SDC runs in its own interpreter, where only the clock and exception
+# commands record anything. Objects come back as kind:name.
 proc read_block_exceptions {sdc} {
   set reader [interp create]
   $reader eval {
@@ -100,7 +100,7 @@ proc read_block_exceptions {sdc} {
   return $result
 }
 
-# The comment paragraph above a line of a file
+# Read the comment paragraph above a line
 proc reason_above {lines line} {
   set text {}
   for {set k [expr {$line - 2}]} {$k >= 0} {incr k -1} {
@@ -115,7 +115,7 @@ proc reason_above {lines line} {
   return $text
 }
 
-# Clocks of the flat design at a block instance's port
+# Find the flat clocks at an instance port
 proc clocks_at {instance port} {
   set pin [sta::find_pin $instance/$port]
   if {$pin eq "NULL"} {
@@ -133,12 +133,12 @@ proc clocks_at {instance port} {
   lsort -unique $found
 }
 
-# Apply a block SDC's exceptions under every instance of the block
-# Each exception keeps its clocks, mapped to the flat clocks at the
-# instance's clock ports, and is narrowed to endpoints inside the instance,
-# so it matches no path of the top or of another instance. Every clock is
-# looked up before the first exception is set, because each new exception
-# makes the next clock query search the whole design again.
+# Apply a block SDC's exceptions to every instance
+# Each exception keeps its clocks, mapped to the flat clocks at the instance's
+# clock ports, and is narrowed to endpoints inside the instance so that it
+# matches no other path. Every clock is looked up before the first exception
+# is set, because each new exception makes the next clock query search the
+# whole design again.
 proc apply_block_exceptions {module sdc} {
   global check_name
   lassign [read_block_exceptions $sdc] clock_ports exceptions unsupported
@@ -167,7 +167,7 @@ proc apply_block_exceptions {module sdc} {
     }
   }
 
-  # Group each instance's registers by the flat clocks at their clock pins
+  # Group registers by instance and flat clock
   set registers [dict create]
   foreach pin [all_registers -clock_pins] {
     set name [get_full_name $pin]
@@ -183,7 +183,7 @@ proc apply_block_exceptions {module sdc} {
     }
   }
 
-  # Form the flat exceptions
+  # Build the flat exceptions
   set commands {}
   set reasons {}
   foreach exception $exceptions {
@@ -192,7 +192,7 @@ proc apply_block_exceptions {module sdc} {
     set objects [concat [dict get $exception from] [dict get $exception to] [dict get $exception through]]
     set kinds [lsort -unique [lmap object $objects {lindex [split $object :] 0}]]
 
-    # Leave port exceptions to the top, which times through the block's ports
+    # Leave port exceptions to the top, which times through the block ports
     if {"port" in $kinds} {
       puts "$check_name: $file line $line ($command to or from a port) left to the top"
       continue
@@ -242,7 +242,7 @@ proc apply_block_exceptions {module sdc} {
     }
   }
 
-  # Set them with the block's own flags and values
+  # Apply them with the block's flags and values
   foreach entry $commands {
     lassign $entry command arguments
     $command {*}$arguments

@@ -8,9 +8,10 @@ CHECKS_MACRO_LIBS ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 CHECKS_SIM_MODELS ?= checks/sram_model.v
 CHECKS_CELL_MODELS := $(CHECKS_DIR)/cells.v
 
-# Data under test. The final data is what sign-off writes for each level.
-# CHECKS_STAGE=place takes the placed databases instead, with wire
-# parasitics estimated from placement for every corner and ideal clocks.
+# Select the data under test
+# The default is what sign-off writes for each level. CHECKS_STAGE=place uses
+# the placed databases instead, with placement parasitics at every corner and
+# ideal clocks.
 CHECKS_STAGE ?= final
 ifeq ($(CHECKS_STAGE),place)
 CHECKS_CLOCKS ?= ideal
@@ -33,7 +34,7 @@ CHECKS_DENSITY_DB ?= build/avg_top/4_cts.odb
 CHECKS_LANE_SYNTH ?= build/avg_lane/1_synth.v
 CHECKS_TOP_SYNTH ?= build/avg_top/1_synth.v
 
-# Flat top: both netlists, the lane's parasitics under each lane instance
+# Set the flat top inputs
 CHECKS_FLAT_ENV = FLOW_LIB_DIR=$(CHECKS_LIB_DIR) CHECK_OUT_DIR=$(CHECKS_DIR) CHECK_THREADS=$(CHECKS_THREADS) \
   CHECK_DESIGN=avg_top CHECK_NETLISTS="$(CHECKS_TOP_NETLIST) $(CHECKS_LANE_NETLIST)" \
   CHECK_SPEFS="avg_top=$(CHECKS_TOP_SPEF) avg_lane=$(CHECKS_LANE_SPEF)" \
@@ -44,7 +45,7 @@ CHECKS_TARGETS := checks-flat-timing checks-clock checks-lane-table checks-scan 
 
 .PHONY: checks $(CHECKS_TARGETS) checks-fail checks-placed-data
 
-# Every check, each run to its end
+# Run every check to its end
 checks:
 	@failed=0; \
 	for target in $(CHECKS_TARGETS); do \
@@ -54,11 +55,11 @@ checks:
 	echo "checks: $$(( $(words $(CHECKS_TARGETS)) - failed )) passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Kit cell models for the simulations
+# Build cell models for simulation
 $(CHECKS_CELL_MODELS): checks/cell_models.tcl $(CHECKS_LIB_DIR)/.unpacked
 	FLOW_LIB_DIR=$(CHECKS_LIB_DIR) CHECK_CELL_MODELS=$@ yosys -q -c checks/cell_models.tcl
 
-# Netlist and estimated parasitics of each placed database
+# Write placed netlists and parasitics
 $(CHECKS_DIR)/place/%.v $(CHECKS_DIR)/place/%.spef: build/%/3_place.odb checks/write_netlist.tcl
 	CHECK_LEVEL=$* CHECK_DB=$< CHECK_OUT=$(CHECKS_DIR)/place/$* FLOW_LIB_DIR=$(CHECKS_LIB_DIR) \
 	  openroad -no_init -no_splash -exit -threads $(CHECKS_THREADS) checks/write_netlist.tcl \
@@ -66,40 +67,40 @@ $(CHECKS_DIR)/place/%.v $(CHECKS_DIR)/place/%.spef: build/%/3_place.odb checks/w
 
 checks-placed-data: $(CHECKS_DIR)/place/avg_lane.v $(if $(wildcard build/avg_top/3_place.odb),$(CHECKS_DIR)/place/avg_top.v)
 
-# Setup and hold, flat, in both modes at SS and FF
+# Time setup and hold flat
 checks-flat-timing: $(CHECKS_DATA)
 	@$(CHECKS_FLAT_ENV) checks/run_sta.sh flat_timing \
 	  "mode,corner,setup_wns_ps,setup_tns_ps,hold_wns_ps,hold_tns_ps" func:SS func:FF shift:SS shift:FF
 
-# core_clk insertion and skew, flat, at SS
+# Measure core_clk insertion and skew
 checks-clock: $(CHECKS_DATA)
 	@$(CHECKS_FLAT_ENV) checks/run_sta.sh clock_insertion \
 	  "mode,corner,sinks,flops,macros,insertion_max_ps,insertion_min_early_ps,skew_ps,late_to_early_ps,mean_ps" func:SS
 
-# Capture slack, spread, rx_fclk skew and insertion of every lane instance
+# Tabulate every lane's capture timing
 checks-lane-table: $(CHECKS_DATA)
 	@$(CHECKS_FLAT_ENV) checks/run_sta.sh lane_table \
 	  "instance,corner,setup_ps,hold_ps,spread_late_ps,spread_early_ps,rx_fclk_skew_ps,rx_fclk_insertion_min_ps,rx_fclk_insertion_max_ps" \
 	  func:SS func:FF
 
-# Scan shift through the lane's chain and the eight top chains
+# Shift through every scan chain
 checks-scan: $(CHECKS_CELL_MODELS) $(CHECKS_DATA)
 	@FLOW_LIB_DIR=$(CHECKS_LIB_DIR) CHECK_OUT_DIR=$(CHECKS_DIR) CHECK_MACRO_LIBS="$(CHECKS_MACRO_LIBS)" \
 	  CHECK_CELL_MODELS=$(CHECKS_CELL_MODELS) CHECK_SIM_MODELS="$(CHECKS_SIM_MODELS)" \
 	  checks/scan_shift.sh avg_lane=$(CHECKS_LANE_NETLIST) avg_top=$(CHECKS_TOP_NETLIST),$(CHECKS_LANE_NETLIST)
 
-# Control outputs after reset, on the RTL and the synthesized netlists
+# Check control outputs after reset
 checks-reset: $(CHECKS_CELL_MODELS)
 	@CHECK_OUT_DIR=$(CHECKS_DIR) CHECK_CELL_MODELS=$(CHECKS_CELL_MODELS) CHECK_SIM_MODELS="$(CHECKS_SIM_MODELS)" \
 	  checks/reset_x.sh avg_lane=rtl avg_lane=$(CHECKS_LANE_SYNTH) \
 	  avg_top=rtl avg_top=$(CHECKS_TOP_SYNTH),$(CHECKS_LANE_SYNTH)
 
-# SLVT share of each level
+# Measure each level's SLVT share
 checks-slvt: $(CHECKS_DATA)
 	@tclsh checks/slvt_share.tcl $(CHECKS_DIR)/slvt_share.csv \
 	  avg_lane=$(CHECKS_LANE_NETLIST) avg_top=$(CHECKS_TOP_NETLIST)
 
-# Lane utilization and top channels
+# Check lane utilization and channels
 checks-layout:
 	@mkdir -p $(CHECKS_DIR)/layout_check; \
 	failed=0; \
@@ -117,7 +118,7 @@ checks-layout:
 	done; \
 	[ $$failed -eq 0 ]
 
-# Density of the top's regions after the clock tree
+# Check top density after the tree
 checks-density:
 	@mkdir -p $(CHECKS_DIR)/top_density; \
 	log=$(CHECKS_DIR)/top_density/avg_top.log; \
@@ -130,9 +131,9 @@ checks-density:
 	fi; \
 	[ $$status -eq 0 ]
 
-# Each check on an input that it must refuse
-# The utilization and density cases spoil a copy of these databases at test
-# time, so they refuse whether or not the built design meets its limits.
+# Run each check on a bad input
+# The utilization and density cases spoil a copy of these databases, so they
+# fail whether or not the built design meets its limits.
 CHECKS_FAIL_LANE_DB ?= build/avg_lane/6_final.odb
 CHECKS_FAIL_TOP_DB ?= $(CHECKS_DENSITY_DB)
 checks-fail: $(CHECKS_CELL_MODELS) $(CHECKS_DIR)/place/avg_lane.v

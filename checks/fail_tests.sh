@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Each check refuses a bad input
+# Checks on bad inputs
 set -uo pipefail
 
 placed=${1:?give the netlist prefix of the placed lane}
@@ -12,7 +12,8 @@ export CHECK_OUT_DIR=$out
 passed=0
 failed=0
 
-# Run one check on a bad input: it must exit non-zero and print the expected refusal
+# Expect a check to refuse an input
+# It must exit non-zero and print the expected refusal.
 expect_failure() {
   local name=$1 pattern=$2
   shift 2
@@ -29,21 +30,22 @@ expect_failure() {
   fi
 }
 
+# Set the lane inputs
 lane_env=(env CHECK_DESIGN=avg_lane CHECK_MACRO_LIBS= CHECK_NETLISTS="$placed.v"
           CHECK_SPEFS="avg_lane=$placed.spef")
 
-# Flat timing with 700 ps of setup uncertainty on core_clk
+# Add 700 ps of setup uncertainty on core_clk
 mkdir -p "$out/sdc"
 { cat constraints/avg_lane_func.sdc; echo 'set_clock_uncertainty -setup 700 [get_clocks core_clk]'; } > "$out/sdc/avg_lane_func.sdc"
 expect_failure flat_timing "^flat_timing: FAIL func SS setup: WNS -" \
   "${lane_env[@]}" CHECK_CLOCKS=ideal CHECK_SDC_DIR="$out/sdc" checks/run_sta.sh flat_timing header func:SS
 
-# Flat timing on parasitics that lack one loaded net
+# Drop one loaded net from the parasitics
 awk '/^\*D_NET/ && !cut {skip = 1; cut = 1} !skip {print} /^\*END/ {skip = 0}' "$placed.spef" > "$out/net_cut.spef"
 expect_failure flat_parasitics "^flat_timing: FAIL func SS parasitics: 1 files read, 1 drivers without" \
   "${lane_env[@]}" CHECK_SPEFS="avg_lane=$out/net_cut.spef" CHECK_CLOCKS=ideal checks/run_sta.sh flat_timing header func:SS
 
-# Flat timing of the top with the lane's crossing exceptions taken out of its SDC
+# Strip the lane's crossing exceptions
 mkdir -p "$out/sdc_no_lane_exceptions"
 cp constraints/avg_top_func.sdc "$out/sdc_no_lane_exceptions/"
 grep -vE '^set_(false_path|max_delay) .*-from \[get_clocks' constraints/avg_lane_func.sdc \
@@ -53,37 +55,39 @@ expect_failure flat_exceptions "^flat_timing: FAIL func SS hold: WNS -" \
   CHECK_MACRO_LIBS="${CHECK_TOP_MACRO_LIBS:-}" CHECK_SDC_DIR="$out/sdc_no_lane_exceptions" \
   checks/run_sta.sh flat_timing header func:SS
 
-# Clock insertion on a lane without its clock tree
+# Time a lane without its clock tree
 expect_failure clock_insertion "^clock_insertion: FAIL insertion at most" \
   "${lane_env[@]}" checks/run_sta.sh clock_insertion header func:SS
+expect_failure clock_skew "^clock_insertion: FAIL skew [0-9.]+ ps" \
+  "${lane_env[@]}" checks/run_sta.sh clock_insertion header func:SS
 
-# Lane table with the rx_data[0] pin cut off its capture flop
+# Cut rx_data[0] off its capture flop
 sed '0,/(rx_data\[0\])/s//(1'"'"'b0)/' "$placed.v" > "$out/capture_cut.v"
 expect_failure lane_table "^lane_table: FAIL lane 0 at SS: 12 capture flops" \
   "${lane_env[@]}" CHECK_NETLISTS="$out/capture_cut.v" checks/run_sta.sh lane_table header func:SS
 
-# Scan shift with one flop's scan enable tied low
+# Tie one flop's scan enable low
 sed '0,/\.SE([^)]*)/s//.SE(1'"'"'b0)/' "$placed.v" > "$out/scan_enable_cut.v"
 expect_failure scan_shift "^scan_shift: FAIL chain 0: [0-9]+ of [0-9]+ bits wrong" \
   env CHECK_MACRO_LIBS= checks/scan_shift.sh avg_lane="$out/scan_enable_cut.v"
 
-# Reset check with lane_valid left out of reset and loaded only by a valid word
+# Leave lane_valid out of reset
 sed -e '/lane_valid <= 1'"'"'b0;/d' -e 's/lane_valid <= filtered_valid;/if (filtered_valid) lane_valid <= 1'"'"'b1;/' \
   rtl/avg_lane.sv > "$out/avg_lane.sv"
 rtl=$(jq -r '.files[]' designs/avg_lane.json | sed "s|^rtl/avg_lane.sv$|$out/avg_lane.sv|" | paste -sd,)
 expect_failure reset_x "^reset_x: FAIL lane_valid unknown" checks/reset_x.sh avg_lane="$rtl"
 
-# SLVT share with every RVT cell turned into SLVT
+# Turn every RVT cell into SLVT
 sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' "$placed.v" > "$out/all_slvt.v"
 expect_failure slvt_share "^slvt_share: FAIL avg_lane: SLVT" \
   tclsh checks/slvt_share.tcl "$out/slvt_share.csv" avg_lane="$out/all_slvt.v"
 
-# Layout check on a database that is not routed
+# Check an unrouted lane's layout
 expect_failure layout_check "^layout_check: FAIL [0-9]+ of [0-9]+ signal nets without routing" \
   env CHECK_LEVEL=avg_lane CHECK_DB="$database" CHECK_OUT="$out/layout_check.csv" \
   openroad -no_init -no_splash -exit -threads "${CHECK_THREADS:-2}" checks/layout_check.tcl
 
-# Layout check on a routed lane with a fifth of its cells removed
+# Remove a fifth of a routed lane's cells
 echo "checks_fail: writing the test input for layout_utilization from ${CHECK_ROUTED_LANE_DB:-no database}"
 env CHECK_DB="${CHECK_ROUTED_LANE_DB:-}" CHECK_BAD_DB="$out/test_input_lane_sparse.odb" \
   openroad -no_init -no_splash -exit -threads "${CHECK_THREADS:-2}" checks/bad_utilization.tcl > "$out/bad_utilization.log" 2>&1
@@ -93,9 +97,9 @@ expect_failure layout_utilization "^layout_check: FAIL utilization ${utilization
   env CHECK_LEVEL=avg_lane CHECK_DB="$out/test_input_lane_sparse.odb" CHECK_OUT="$out/layout_utilization.csv" \
   openroad -no_init -no_splash -exit -threads "${CHECK_THREADS:-2}" checks/layout_check.tcl
 
-# Density check on the top after the tree with one band window crowded
-# The pattern holds the crowded window's extent, because the present top has
-# other windows over the limit as well.
+# Crowd one band window after the tree
+# The pattern matches the crowded window's extent, because other windows of
+# the present top are over the limit too.
 echo "checks_fail: writing the test input for top_density from ${CHECK_TREE_TOP_DB:-no database}"
 env CHECK_DB="${CHECK_TREE_TOP_DB:-}" CHECK_BAD_DB="$out/test_input_top_crowded.odb" \
   openroad -no_init -no_splash -exit -threads "${CHECK_THREADS:-2}" checks/bad_density.tcl > "$out/bad_density.log" 2>&1
@@ -108,18 +112,18 @@ expect_failure top_density_lane "^top_density: FAIL .* holds avg_lane, not avg_t
   env CHECK_DB="$database" CHECK_OUT="$out/top_density_lane" \
   openroad -no_init -no_splash -exit -threads "${CHECK_THREADS:-2}" checks/top_density.tcl
 
-# Placed check on the floorplan, whose chain is not stitched yet
+# Check the unstitched floorplan's chain
 expect_failure placed_check "^placed_check: FAIL chain from scan_out does not reach scan_in" \
   env CHECK_LEVEL=avg_lane CHECK_DB="$(dirname "$database")/2_floorplan.odb" \
   openroad -no_init -no_splash -exit -threads "${CHECK_THREADS:-2}" checks/placed_check.tcl
 
-# Constraint check on an SDC that names a missing port
+# Name a missing port in the SDC
 { cat constraints/avg_lane_func.sdc; echo 'set_input_delay -clock core_clk 100 [get_ports no_such_port]'; } > "$out/sdc/missing_port.sdc"
 expect_failure sdc_check "^sdc_check: FAIL" \
   env CHECK_LEVEL=avg_lane CHECK_DB="$database" CHECK_SDC="$out/sdc/missing_port.sdc" \
   openroad -no_init -no_splash -exit -threads "${CHECK_THREADS:-2}" checks/sdc_check.tcl
 
-# Scripts started without their inputs
+# Start scripts without their inputs
 expect_failure write_netlist "^write_netlist: FAIL no database" \
   env CHECK_LEVEL=avg_lane CHECK_DB="$out/missing.odb" CHECK_OUT="$out/missing" \
   openroad -no_init -no_splash -exit -threads "${CHECK_THREADS:-2}" checks/write_netlist.tcl
@@ -130,5 +134,6 @@ expect_failure run_sta "^run_sta: 0 passed, 1 failed" checks/run_sta.sh flat_tim
 expect_failure scan_shift_arguments "^scan_shift: 0 passed, 1 failed" checks/scan_shift.sh
 expect_failure reset_x_arguments "^reset_x: 0 passed, 1 failed" checks/reset_x.sh
 
+# Report the totals
 echo "checks_fail: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

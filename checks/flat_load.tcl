@@ -8,7 +8,7 @@ set ::env(FLOW_LIB_DIR) [file normalize $::env(FLOW_LIB_DIR)]
 source flow/common/kit.tcl
 suppress_msg 1212 1111
 
-# Count each judged item
+# Count passes and failures
 set passed 0
 set failed 0
 proc judge {ok text} {
@@ -21,9 +21,9 @@ proc judge {ok text} {
   }
 }
 
-# Latest (max) or earliest (min) rising edge of a clock at a pin, in ps
-# Only clock paths count. A pin behind a clock gate also carries the
-# enable's data arrival, which the pin's own arrival property includes.
+# Get a clock's latest or earliest rise at a pin in ps
+# Only clock paths count, because a pin behind a clock gate also carries the
+# enable's data arrival, which the pin's arrival property includes.
 proc clock_arrival {pin clock side} {
   set found ""
   set vertex [lindex [$pin vertices] 0]
@@ -113,7 +113,7 @@ foreach entry $::env(CHECK_SPEFS) {
   }
 }
 
-# Leaf pins and output ports that a pin drives
+# Count the loads that a pin drives
 proc load_count {pin} {
   set count 0
   set pins [$pin connected_pin_iterator]
@@ -128,9 +128,8 @@ proc load_count {pin} {
 }
 
 # Count the drivers left without parasitics
-# A driver that reaches no load has no net to extract: the tree's dummy
-# loads (clkload) leave their outputs open and unused input ports have no
-# wire. Those are listed apart and do not count.
+# Drivers with no load are listed apart and not counted, because they have no
+# net to extract (the tree's clkload cells and unused input ports).
 set unannotated -1
 set unloaded 0
 if {$parasitics_read > 0} {
@@ -191,7 +190,7 @@ puts "$check_name: reading $sdc ($mode)"
 read_sdc $sdc
 puts "$check_name: clocks [expr {$clocks_propagated ? "propagated" : "ideal"}]"
 
-# Carry each lower level's own exceptions under its instances
+# Carry block exceptions under their instances
 source checks/block_exceptions.tcl
 set sdc_dir [file dirname $sdc]
 set block_exceptions 0
@@ -202,6 +201,6 @@ foreach module [lsort -unique $lower_modules] {
 }
 puts "$check_name: $block_exceptions exceptions carried from the lower levels' constraints"
 
-# Search arrivals both ways, so that paths can be read at each pin
+# Search arrivals for max and min paths
 worst_slack -max
 worst_slack -min

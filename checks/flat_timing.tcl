@@ -24,7 +24,7 @@ foreach {type side} {setup max hold min} {
   lappend row [format %.1f $worst] [format %.1f $total]
 }
 
-# Keep the worst paths and the figures
+# Write the worst paths and figures
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $out.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $out.rpt
 set handle [open $out.csv w]

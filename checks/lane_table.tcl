@@ -5,7 +5,7 @@ source checks/flat_load.tcl
 set out $::env(CHECK_OUT)
 file mkdir [file dirname $out]
 
-# The specification's limit on the data-to-clock arrival spread
+# Set the specification's spread limit
 set max_spread_ps 40.0
 
 # Require parasitics and a built tree
@@ -13,7 +13,7 @@ judge [expr {$parasitics_read > 0 && $unannotated == 0}] \
   "$corner parasitics: $parasitics_read files read, $unannotated drivers without"
 judge $clocks_propagated "$corner clocks propagated through the tree"
 
-# Group the converter ports by lane, one lane alone or eight at the top
+# Group the converter ports by lane
 set lanes {}
 if {[llength [get_ports -quiet rx_fclk]] == 1} {
   lappend lanes [list 0 rx_fclk [get_ports {rx_data[*] rx_frame}]]
@@ -27,7 +27,7 @@ if {[llength [get_ports -quiet rx_fclk]] == 1} {
   }
 }
 
-# The SDC clock whose source is a port
+# Find the clock defined on a port
 proc port_clock {port} {
   foreach clock [all_clocks] {
     if {$port in [lmap source [get_property $clock sources] {get_full_name $source}]} {
@@ -37,6 +37,7 @@ proc port_clock {port} {
   return ""
 }
 
+# Take the min or max of a list
 proc worst {values side} {
   tcl::mathfunc::$side {*}$values
 }
@@ -45,7 +46,7 @@ set rows {}
 foreach lane $lanes {
   lassign $lane index clock_port ports
 
-  # Find the capture flops, the registers that the lane's ports reach
+  # Find the lane's capture flops
   set flops {}
   foreach pin [get_fanout -from $ports -endpoints_only -flat] {
     set cell [get_cells -of_objects $pin]
@@ -66,15 +67,14 @@ foreach lane $lanes {
     continue
   }
 
-  # Name the lane after the instance that holds its capture flops
+  # Name the lane by its instance
   set first [get_full_name [lindex $flops 0]]
   set instance [expr {[string first / $first] >= 0 ? [string range $first 0 [string last / $first]-1] : $design}]
 
-  # Measure slack, data-to-clock arrival and insertion at each flop
-  # The late offset pairs late data with the early clock, as setup does,
-  # and the early offset pairs early data with the late clock, as hold does.
-  # Insertion counts from the clock's source at the pin, and the skew
-  # compares the late arrivals.
+  # Measure slack, offsets and insertion per flop
+  # The late offset pairs late data with the early clock (as setup does) and
+  # the early offset pairs early data with the late clock (as hold does).
+  # Insertion counts from the clock source, and skew compares late arrivals.
   set setups {}
   set holds {}
   set late_offsets {}

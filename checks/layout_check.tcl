@@ -6,9 +6,9 @@ set out $::env(CHECK_OUT)
 set passed 0
 set failed 0
 
-# The specification's limits
-# The lane's 58% is a routed target, held to within one point either way so
-# that an oversized lane fails as well as a crowded one.
+# Set the specification's limits
+# The lane's 58% is held to within one point either way, so that an oversized
+# lane fails as well as a crowded one.
 set lane_utilization_target 58.0
 set lane_utilization_tolerance 1.0
 set max_channel_um 12.0
@@ -48,7 +48,7 @@ file mkdir [file dirname $out]
 set handle [open $out w]
 puts $handle "level,figure,value,limit"
 
-# Routed data only: every signal net carries wires
+# Require wires on every signal net
 set unrouted 0
 set signal_nets 0
 foreach net [$block getNets] {
@@ -63,7 +63,7 @@ foreach net [$block getNets] {
 judge [expr {$signal_nets > 0 && $unrouted == 0}] "$unrouted of $signal_nets signal nets without routing"
 
 if {$level eq "avg_lane"} {
-  # Cells and taps over the core, fill and decap left out
+  # Measure utilization without fill and decap
   set core [$block getCoreArea]
   set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
   set cell_area 0.0
@@ -92,8 +92,7 @@ if {$level eq "avg_lane"} {
   puts $handle [format "%s,tap_area_um2,%.0f," $level $tap_area]
   puts $handle [format "%s,core_area_um2,%.0f," $level $core_area]
 } else {
-  # Channels: the gap from each macro to the nearest macro east of it that
-  # shares part of its height
+  # Measure each channel to the next macro east
   set macros {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {

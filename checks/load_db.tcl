@@ -1,5 +1,6 @@
 # Database of one level with its SS Liberty
 
+# Load the kit and level settings
 set ::env(FLOW_LEVEL) $level
 if {![info exists ::env(FLOW_LIB_DIR)]} {
   set ::env(FLOW_LIB_DIR) [file normalize build/lib]
@@ -7,7 +8,7 @@ if {![info exists ::env(FLOW_LIB_DIR)]} {
 source flow/common/kit.tcl
 source flow/$level/setup.tcl
 
-# Read the kit's SS files, whose known warnings are noise here
+# Read the SS Liberty, quieting known warnings
 suppress_message STA 1212
 suppress_message STA 1111
 define_corners ss

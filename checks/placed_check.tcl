@@ -25,7 +25,7 @@ source checks/load_db.tcl
 set block [ord::get_db_block]
 puts "placed_check: $level from $db_file"
 
-# Level targets
+# Set the level targets
 if {$level eq "avg_lane"} {
   set top_layer M5
   set max_utilization 58.0
@@ -39,14 +39,14 @@ if {$level eq "avg_lane"} {
   }
 }
 
-# Routing layers of the flow's settings
+# Check the routing layer setting
 if {$max_route_layer eq $top_layer} {
   pass "signal routing ends at $max_route_layer"
 } else {
   fail "signal routing ends at $max_route_layer, not $top_layer"
 }
 
-# Supply pins on the level's top supply layer
+# Check supply pins on the top layer
 foreach net [$block getNets] {
   if {![$net isSpecial] || [$net getSigType] ni {POWER GROUND}} {
     continue
@@ -67,7 +67,7 @@ foreach net [$block getNets] {
   }
 }
 
-# Signal pins and wires below the top layer
+# Check for pins above the top layer
 set top_routing [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
 set high_pins 0
 foreach bterm [$block getBTerms] {
@@ -85,7 +85,7 @@ if {$high_pins == 0} {
   fail "$high_pins pin shapes above $top_layer"
 }
 
-# Utilization of the core by cells, taps and macros
+# Check the core utilization
 set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set cell_area 0.0
@@ -103,7 +103,7 @@ if {$utilization <= $max_utilization} {
   fail [format "utilization %.1f%% over %.1f%%" $utilization $max_utilization]
 }
 
-# Pin sides
+# Check the pin sides
 set die [$block getDieArea]
 proc pin_side {bterm} {
   set die [[ord::get_db_block] getDieArea]
@@ -157,7 +157,7 @@ if {$wrong_sides == 0} {
   pass "every signal pin on its side"
 }
 
-# Pin position of the forwarded clock among the lane's rx pins
+# Check rx_fclk among the rx pins
 proc pin_x {bterm} {
   set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
   return [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -179,7 +179,7 @@ if {$level eq "avg_lane"} {
   }
 }
 
-# Macros: placed, inside the core, no overlap, orientation and pitch
+# Check the macro placement
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -225,7 +225,7 @@ if {$level eq "avg_top"} {
     fail "[llength $lanes] lanes and [llength $srams] SRAMs"
   }
 
-  # Lanes in one row, R0, at a 50 um pitch, lane 0 at the west
+  # Check the lane row and pitch
   set previous {}
   set pitches {}
   foreach pair $lanes {
@@ -237,8 +237,7 @@ if {$level eq "avg_top"} {
     set y [um [[$inst getBBox] yMin]]
     if {$previous ne ""} {
       lassign $previous px py
-      # The pitch is the multiple of the 0.144 um M5 track pitch nearest
-      # 50 um, so that every lane sits at the same track phase
+      # Require a multiple of the 0.144 um track pitch near 50 um
       set pitch [expr {$x - $px}]
       set tracks [expr {$pitch / 0.144}]
       if {abs($pitch - 50.0) > 0.072 || abs($tracks - round($tracks)) > 0.001 || abs($y - $py) > 0.001} {
@@ -254,7 +253,7 @@ if {$level eq "avg_top"} {
     pass "lanes in one row at a pitch of [lsort -unique $pitches] um"
   }
 
-  # Each lane's rx pins straight above their die pins
+  # Check the rx pins over their die pins
   set offset_max 0.0
   foreach pair $lanes {
     lassign $pair index inst
@@ -281,7 +280,7 @@ if {$level eq "avg_top"} {
     fail [format "an rx die pin lies %.2f um aside of its lane pin" $offset_max]
   }
 
-  # SRAM pairs face each other, MY and R0, over their lane column
+  # Check the SRAM pair orientations
   foreach index {0 1 2 3 4 5 6 7} {
     set pair {}
     foreach entry $srams {
@@ -295,7 +294,7 @@ if {$level eq "avg_top"} {
     }
   }
 
-  # Channels between macros at most 12 um
+  # Check channels of 12 um at most
   set widest 0.0
   foreach inst $macros {
     set box [$inst getBBox]
@@ -323,7 +322,7 @@ if {$level eq "avg_top"} {
     fail [format "a channel between macros is %.2f um wide, over 12" $widest]
   }
 
-  # Keep-outs round the macros: no row within 1 um of a macro
+  # Check the keep-outs around the macros
   set keepout [expr {int(1.0 * [$block getDbUnitsPerMicron])}]
   set crowded 0
   foreach inst $macros {
@@ -343,7 +342,7 @@ if {$level eq "avg_top"} {
   }
 }
 
-# Every supply pin on a supply net
+# Check the supply pin connections
 set floating 0
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
@@ -365,7 +364,7 @@ if {$floating == 0} {
   fail "$floating supply pins in all are not on a supply net"
 }
 
-# Scan: every flop a scan flop, on a chain from scan_in to scan_out
+# Check the scan flops and chains
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -454,6 +453,7 @@ if {$off_chain == 0} {
   fail "$off_chain scan flops on no chain"
 }
 
+# Report the totals
 puts "placed_check: $checked passed, $failures failed"
 if {$failures > 0} {
   exit 1

@@ -28,7 +28,7 @@ for entry in "$@"; do
   bench=checks/reset_x_${design#avg_}_tb.sv
   log=$out_dir/${run}_$design.log
 
-  # RTL from the level's design file, or the netlists as given
+  # List the RTL or netlist files
   if [ "$source" = rtl ]; then
     manifest=designs/$design.json
     [ -f "$manifest" ] || manifest=design.json
@@ -46,6 +46,7 @@ for entry in "$@"; do
   done
   [ "$missing" -eq 0 ] || continue
 
+  # Compile and run the testbench
   # shellcheck disable=SC2086
   if ! iverilog -g2012 -o "$out_dir/${run}_$design.vvp" -s "reset_x_${design#avg_}_tb" \
        "$bench" $files "$models" ${CHECK_SIM_MODELS:-} > "$log" 2>&1; then
@@ -55,6 +56,8 @@ for entry in "$@"; do
   fi
   timeout "${CHECK_TIMEOUT:-3600}" vvp -n "$out_dir/${run}_$design.vvp" >> "$log" 2>&1
   status=$?
+
+  # Tally the pass and FAIL lines
   while read -r line; do
     echo "$line"
     result=$(echo "$line" | awk '{print $2}')

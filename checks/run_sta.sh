@@ -24,7 +24,7 @@ for session in "$@"; do
   figures+=("$out/${mode}_$corner.csv")
   echo "$name: $mode mode at $corner, log in $log"
 
-  # Run one sta session, which must end with its own count
+  # Run one session, which must end with its own count
   CHECK_MODE=$mode CHECK_CORNER=$corner CHECK_OUT=$out/${mode}_$corner \
     CHECK_SDC=${CHECK_SDC_DIR:-constraints}/${CHECK_DESIGN}_$mode.sdc \
     timeout "${CHECK_TIMEOUT:-3600}" sta -no_init -no_splash -exit -threads "${CHECK_THREADS:-2}" \

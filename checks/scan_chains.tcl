@@ -32,7 +32,7 @@ foreach netlist $::env(CHECK_NETLISTS) {
 }
 link_design $design
 
-# The pin that drives a port or an input pin, across the hierarchy
+# Find a pin's driver across the hierarchy
 proc driver_of {sink} {
   foreach pin [get_fanin -to $sink -flat -pin_levels 1] {
     if {[get_full_name $pin] ne [get_full_name $sink]} {
@@ -55,9 +55,9 @@ if {[llength $chains] == 0} {
   error "no scan_out port on $design"
 }
 
-# Walk each chain back from its output
-# SDFH counts one stage and inverts through QN, an inverter only inverts,
-# and a lockup latch passes data in the low phase without adding a stage.
+# Trace each chain back from its output
+# Each SDFH adds a stage and inverts through QN, and an inverter only inverts.
+# A lockup latch passes data in the low phase and adds no stage.
 set scan_flops [llength [get_cells -hierarchical -quiet -filter "ref_name =~ SDFH*" *]]
 set total 0
 set rows {}

@@ -52,7 +52,7 @@ for level in "$@"; do
   fi
   cat "$out/chains.csv" >> "$out_dir/chains.csv"
 
-  # Shift a pattern through the netlist with the kit's cell models
+  # Simulate the shift on the cell models
   if [ ! -f "$models" ]; then
     fail "$design: no cell models $models"
     continue

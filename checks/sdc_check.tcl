@@ -20,7 +20,7 @@ if {$unmatched == 0} {
   incr failures
 }
 
-# List unconstrained endpoints
+# Check for unconstrained endpoints
 sta::redirect_string_begin
 check_setup -unconstrained_endpoints
 set setup_log [sta::redirect_string_end]
@@ -32,6 +32,8 @@ if {[string trim $setup_log] eq ""} {
   incr failures
 }
 
+
+# Report the totals
 puts "sdc_check: [expr {2 - $failures}] passed, $failures failed"
 if {$failures > 0} {
   exit 1

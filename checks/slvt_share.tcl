@@ -3,7 +3,7 @@
 set passed 0
 set failed 0
 
-# The specification's limit
+# Set the specification's limit
 set max_share_pct 28.0
 
 proc judge {ok text} {
@@ -16,6 +16,7 @@ proc judge {ok text} {
   }
 }
 
+# Read the arguments
 set out [lindex $argv 0]
 set levels [lrange $argv 1 end]
 if {[llength $levels] == 0} {
@@ -33,15 +34,16 @@ foreach level $levels {
   }
   puts "slvt_share: $design from $netlist"
 
-  # Split the netlist into statements, comments removed
+  # Strip comments from the netlist
   set handle [open $netlist]
   set text [read $handle]
   close $handle
   regsub -all {/\*.*?\*/} $text "" text
   regsub -all -line {//.*$} $text "" text
 
-  # Count kit cells by flavour. Every statement must be a declaration, an
-  # assignment or an instance, so that nothing is skipped unread.
+  # Count kit cells by flavour
+  # Every statement must be a declaration, assignment or instance, so that
+  # nothing is skipped unread.
   set flavours [dict create L 0 R 0 SL 0]
   set others 0
   set unread {}

@@ -5,8 +5,7 @@ set out $::env(CHECK_OUT)
 set passed 0
 set failed 0
 
-# The specification's limit after the clock tree, and the lane pitch that
-# sets the window width
+# Set the limit after the tree and the window pitch
 set max_density 55.0
 set lane_pitch 49.968
 
@@ -29,7 +28,7 @@ proc um {dbu} {
   expr {$dbu / double($::dbu_per_um)}
 }
 
-# Length of the overlap of two intervals
+# Measure the overlap of two intervals
 proc overlap {a0 a1 b0 b1} {
   expr {max(0.0, min($a1, $b1) - max($a0, $b0))}
 }
@@ -53,7 +52,7 @@ set core_y0 [um [$core yMin]]
 set core_x1 [um [$core xMax]]
 set core_y1 [um [$core yMax]]
 
-# Collect the macros with their halos, and the hard placement blockages
+# Collect macros and hard blockages
 set macros {}
 set blocked {}
 set lane_x {}
@@ -104,7 +103,7 @@ foreach rect $macros {
 }
 set edges [lsort -real -unique $edges]
 
-# Split a region into windows one lane pitch wide, on the lane columns
+# Split a region into lane-pitch windows
 # An end shorter than half a pitch joins its neighbour.
 set window_origin [expr {[llength $lane_x] > 0 ? [tcl::mathfunc::min {*}$lane_x] : $core_x0}]
 proc windows {x0 x1} {
@@ -123,8 +122,9 @@ proc windows {x0 x1} {
   return $spans
 }
 
-# Make the regions: each slab free of macros is a band, and a slab with
-# macros gives one region for every gap between them
+# Make regions of bands and gaps
+# A slab free of macros is a band, and a slab with macros gives one region per
+# gap between them.
 set regions {}
 set band 0
 set macro_row 0
@@ -173,9 +173,9 @@ for {set k 1} {$k < [llength $edges]} {incr k} {
   }
 }
 
-# Add the row area that no macro halo or blockage covers
-# A cell takes the row's whole height, so any blocked part of the row's
-# height removes that stretch of the row.
+# Add the row area that no halo or blockage covers
+# A cell takes the row's whole height, so any blocked part of that height
+# removes the stretch from the row.
 set region_count [llength $regions]
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -221,8 +221,8 @@ foreach row [$block getRows] {
   }
 }
 
-# Add each standard cell to the region that holds its centre
-# Taps and end caps count as cells, as in the lane's utilization check, and
+# Add each cell to the region that holds its centre
+# Taps and end caps count as cells, as in the lane utilization check, and
 # fill and decap (CORE_SPACER) are left out. Cells fixed in a blocked stretch
 # of row are counted apart, because the rows there are not available.
 set outside_count 0
@@ -282,7 +282,7 @@ puts [format "top_density: %d fill and decap cells left out, %d cells (%.1f um2)
   $spacers $blocked_count $blocked_area]
 judge [expr {$outside_count == 0}] [format "%d cells (%.1f um2) outside every region" $outside_count $outside_area]
 
-# Judge every region with rows, and write the table
+# Judge each region and write the table
 file mkdir [file dirname $out]
 set csv [open $out.csv w]
 puts $csv "region,x_min_um,y_min_um,x_max_um,y_max_um,row_area_um2,cells,cell_area_um2,tap_area_um2,density_pct,limit_pct"
@@ -301,9 +301,8 @@ foreach region $regions {
       }
       continue
     }
-    # A stretch that holds only cells fixed by the floorplan, such as the row
-    # of converter port buffers, is listed but not judged, since the placer
-    # has no use of it
+    # List but do not judge regions of fixed cells only
+    # The converter port buffer row is one, and the placer cannot use it.
     if {$movable == 0} {
       puts [format "top_density: %s holds only fixed cells (%d, %.1f um2 in %.1f um2 of rows), not judged" \
         $name $count $cells $rows]

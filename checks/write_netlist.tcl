@@ -4,6 +4,7 @@ set level $::env(CHECK_LEVEL)
 set db_file $::env(CHECK_DB)
 set out $::env(CHECK_OUT)
 
+# Load the level settings
 set ::env(FLOW_LEVEL) $level
 set ::env(FLOW_LIB_DIR) [file normalize $::env(FLOW_LIB_DIR)]
 source flow/common/kit.tcl
@@ -42,7 +43,7 @@ foreach lib [[ord::get_db] getLibs] {
 file mkdir [file dirname $out]
 write_verilog -remove_cells $physical $out.v
 
-# Estimate wire parasitics from placement, with the flow's wire settings
+# Estimate parasitics from placement
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement -spef_file $out.spef

@@ -1,26 +1,20 @@
-# Scan chain reordering by clock leaf
-
-# Chains stitched by location before the clock tree pass from leaf to leaf at
-# almost every link, and each link between leaves that differ in arrival
-# needs hold buffers in shift mode. Once the tree is built, each stretch of a
-# chain between lockup latches is ordered again so that it visits the flops
-# of one leaf after another. The chain's ends, its latches and its blocks stay
-# where they are.
+# Scan reorder by clock leaf
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Get an instance pin's place
 proc reorder_place {iterm} {
   lassign [$iterm getAvgXY] ok x y
   return [list $x $y]
 }
 
+# Measure a Manhattan distance
 proc reorder_distance {a b} {
   expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
-# The chain pin that a net feeds, directly or through buffers: a flop's SI, a
-# latch's D, a block's scan_in or a scan output port
+# Find the chain pin that a net feeds
 proc chain_sink {net} {
   set found {}
   set nets [list $net]
@@ -57,7 +51,7 @@ proc chain_sink {net} {
   return [lindex $found 0]
 }
 
-# The net that a chain element drives on to the next
+# Find the net that a chain element drives
 proc chain_output {kind object} {
   switch $kind {
     flop { return [[[$object getInst] findITerm QN] getNet] }
@@ -67,8 +61,8 @@ proc chain_output {kind object} {
 }
 
 # Order a stretch of flops leaf by leaf
-# The leaves are visited nearest first from the entry, with the leaf nearest
-# the exit kept for last, and each leaf's flops nearest first.
+# Leaves are visited nearest first from the entry, with the leaf nearest the
+# exit kept for last.
 proc leaf_order {flops entry exit} {
   set leaves [dict create]
   foreach iterm $flops {
@@ -129,7 +123,7 @@ proc leaf_order {flops entry exit} {
   return $order
 }
 
-# Links between flops on different leaves, and the chain's flop-to-flop wire
+# Count leaf changes and wire length
 proc stretch_figures {flops} {
   set changes 0
   set length 0.0
@@ -144,8 +138,7 @@ proc stretch_figures {flops} {
   return [list $changes $length]
 }
 
-# Remove the buffers that fed only chain pins and are now left without a
-# load, working back from the nets that the pins were taken off
+# Remove chain buffers left without a load
 proc sweep_buffers {nets} {
   set removed 0
   while {[llength $nets]} {
@@ -176,7 +169,11 @@ proc sweep_buffers {nets} {
   return $removed
 }
 
-# Walk each chain from its input port and reorder each stretch of flops
+# Reorder each chain's stretches by leaf
+# Chains stitched by location before the tree change leaf at almost every
+# link, and each link between leaves that differ in arrival needs hold buffers
+# in shift mode. Each stretch between lockup latches is ordered again to visit
+# one leaf's flops after another. Chain ends, latches and blocks stay put.
 set old_nets {}
 set totals [dict create before_changes 0 after_changes 0 before_length 0.0 after_length 0.0 flops 0]
 set chain_ports {}
@@ -200,8 +197,7 @@ foreach port [lsort -dictionary $chain_ports] {
       continue
     }
 
-    # Reorder the stretch that ends here, and connect the exit pin to its
-    # last flop
+    # Reorder the stretch that ends here
     if {[llength $stretch] > 1} {
       set entry_driver ""
       foreach iterm [$entry_net getITerms] {
@@ -237,7 +233,7 @@ foreach port [lsort -dictionary $chain_ports] {
       dict set totals after_length [expr {[dict get $totals after_length] + $length}]
       dict incr totals flops [llength $order]
 
-      # Keep each lockup latch beside the flop that now drives it
+      # Move the latch beside its new driver
       if {$kind eq "latch"} {
         lassign [[[lindex $order end] getInst] getLocation] x y
         [$object getInst] setLocation $x $y
@@ -256,12 +252,11 @@ puts [format "scan_reorder: %d flops in %d chains, links between leaves %d befor
   [dict get $totals flops] [llength $chain_ports] [dict get $totals before_changes] [dict get $totals after_changes] \
   [dict get $totals before_length] [dict get $totals after_length] $removed]
 
-# Buffer each chain output that the reorder wired straight to its port
-# A chain whose last stretch is reordered ends on its last flop's output net,
-# which the flop's functional loads share, and the port buffer that placement
-# gave it is swept above. Sign-off wants a buffer between every port and the
-# logic, and run top-route-third left chains 0, 1 and 7 without one. The port
-# moves to a net of its own, driven by a buffer beside it.
+# Buffer chain outputs wired straight to ports
+# A reordered last stretch ends on its last flop's output net, which the
+# flop's functional loads share, and the port buffer from placement is swept
+# above. Sign-off wants a buffer between every port and the logic, and run
+# top-route-third left chains 0, 1 and 7 without one.
 set core [$block getCoreArea]
 set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set port_buffers 0

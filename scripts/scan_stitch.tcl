@@ -6,8 +6,8 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set band [expr {4 * $row_height}]
 set latch_master [$db findMaster DLLx1_ASAP7_75t_L]
 
-# Follow a clock pin back through buffers, inverters and clock gates to the
-# net that roots its tree: a port, or the output of a clock mux
+# Trace a clock pin to its root net
+# The root is a port or a clock mux output.
 proc clock_root {iterm} {
   set net [$iterm getNet]
   while {$net ne "NULL"} {
@@ -36,14 +36,15 @@ proc clock_root {iterm} {
   return [$net getName]
 }
 
+# Find an object's centre
 proc centre {object} {
   set box [$object getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Order flops in bands of four rows, alternating direction. The bands run
-# towards the point where the chain goes next, and the first band starts on
-# the side nearest to the point where the chain arrives.
+# Order flops in serpentine bands of four rows
+# The bands run toward the chain's next point, starting from the side nearest
+# where the chain arrives.
 proc serpentine {flops from to} {
   lassign $from from_x from_y
   lassign $to to_x to_y
@@ -75,17 +76,19 @@ proc serpentine {flops from to} {
   return $order
 }
 
+# Measure a Manhattan distance
 proc distance {a b} {
   expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
+# Create numbered chain nets
 set net_count 0
 proc new_net {} {
   incr ::net_count
   return [odb::dbNet_create $::block scan_chain_$::net_count]
 }
 
-# Gather the scan flops and the hardened blocks with scan pins
+# Collect the scan flops and hard blocks
 set flops {}
 set blocks {}
 foreach inst [$block getInsts] {
@@ -115,7 +118,7 @@ if {$chains == 0 || $chains != [llength $chain_outs]} {
   error "scan_stitch: found $chains scan inputs and [llength $chain_outs] scan outputs"
 }
 
-# Chain k passes through block k, the blocks taken from west to east
+# Assign block k to chain k, west to east
 set blocks [lsort -command {apply {{a b} {
   expr {[lindex [centre $a] 0] - [lindex [centre $b] 0]}
 }}} $blocks]
@@ -123,8 +126,7 @@ if {[llength $blocks] != 0 && [llength $blocks] != $chains} {
   error "scan_stitch: [llength $blocks] blocks for $chains chains"
 }
 
-# Free the chain ports and the blocks' scan pins from what the RTL tied them
-# to, and remove tie cells left without a load
+# Untie the chain ports and block scan pins
 foreach entry [concat $chain_ins $chain_outs] {
   set bterm [lindex $entry 1]
   set net [$bterm getNet]
@@ -153,8 +155,7 @@ foreach inst $blocks {
   }
 }
 
-# Share the top's own flops between the chains by x, so that chain k's flops
-# stand over block k
+# Split the flops among the chains by x
 set flops [lsort -command {apply {{a b} {
   expr {[lindex [centre $a] 0] - [lindex [centre $b] 0]}
 }}} $flops]
@@ -164,6 +165,7 @@ for {set k 0} {$k < $chains} {incr k} {
   lappend shares [lrange $flops [expr {$k * $count / $chains}] [expr {($k + 1) * $count / $chains - 1}]]
 }
 
+# Build each chain
 set latches 0
 for {set k 0} {$k < $chains} {incr k} {
   set in_bterm [lindex $chain_ins $k 1]
@@ -171,9 +173,9 @@ for {set k 0} {$k < $chains} {incr k} {
   set block_inst [lindex $blocks $k]
   set end_point [centre $out_bterm]
 
-  # The chain enters block k straight from its input port, as the RTL wires it, and the top's
-  # own flops follow. A chain that starts on a block never feeds a block's scan input from a
-  # lockup latch on another clock tree.
+  # Enter block k first, straight from the input port
+  # This follows the RTL wiring, and it keeps a lockup latch on another tree
+  # from feeding a block's scan input.
   set start_root ""
   if {$block_inst ne ""} {
     set start_point [centre [$block_inst findITerm scan_out]]
@@ -185,9 +187,10 @@ for {set k 0} {$k < $chains} {incr k} {
     set start_point [centre $in_bterm]
   }
 
-  # Group the share by clock tree. The block's own tree comes first, else the tree rooted at a
-  # port, so that the chain input is timed against the clock of that port. The other trees
-  # follow, the one farthest from the end first.
+  # Group the flops by clock tree
+  # The block's own tree comes first, or else a tree rooted at a port, so that
+  # the chain input is timed against that port's clock. The other trees follow,
+  # the one farthest from the end first.
   set trees [dict create]
   foreach flop [lindex $shares $k] {
     dict lappend trees [clock_root [$flop findITerm CLK]] $flop
@@ -213,7 +216,7 @@ for {set k 0} {$k < $chains} {incr k} {
   }
   set groups [lsort -real -decreasing -index 0 $groups]
 
-  # Order the elements and mark each change of clock tree
+  # Order the elements and mark tree changes
   set order {}
   set point $start_point
   set previous_root $start_root
@@ -232,7 +235,7 @@ for {set k 0} {$k < $chains} {incr k} {
     set previous_root [lindex $groups $i 1]
   }
 
-  # Never end a chain on a synchronizer's first stage
+  # Avoid ending a chain on a synchronizer's first stage
   set tail [lindex $order end]
   if {$tail ne "" && ![[$tail getMaster] isBlock] && [string match *meta* [$tail getName]]} {
     for {set i [expr {[llength $order] - 2}]} {$i >= 0} {incr i -1} {
@@ -284,7 +287,7 @@ for {set k 0} {$k < $chains} {incr k} {
     set previous $element
   }
 
-  # Move the scan output port onto the last element's output net
+  # Move the scan output to the last net
   set spare [$out_bterm getNet]
   $out_bterm connect $net
   if {[llength [$spare getITerms]] == 0} {

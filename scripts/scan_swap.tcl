@@ -1,7 +1,8 @@
 # Scan flop swap
 
-# Replace each DFFHQN by the SDFH of the same drive and flavour. The masters
-# differ in their terminals, so the instance is rebuilt under its own name.
+# Swap each DFFHQN for its SDFH twin
+# The masters differ in their terminals, so each instance is rebuilt under its
+# own name.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]

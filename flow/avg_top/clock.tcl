@@ -1,23 +1,22 @@
 # avg_top clock trees
 
+# Read the hold delay cells
 source flow/avg_top/hold.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Find the clock nets behind the test clock muxes
+# Find the muxed clock nets
 set core_net [$block findNet core_clock]
 set hclk_net [$block findNet ahb_clock]
 if {$core_net eq "NULL" || $hclk_net eq "NULL"} {
   error "clock: core_clock or ahb_clock not found"
 }
 
-# Take the clock gates, the lanes and the SRAMs off the core clock
-# The tree builder puts macros on a tree of their own, which clocked an SRAM
-# 150 ps before the registers, and it hangs each clock gate at the end of the
-# register tree. The lanes get a trunk, and the gates in clusters and each
-# SRAM pair get a leaf hung higher up the register tree. Every leaf is then
-# balanced to one arrival.
+# Detach the gates, lanes and SRAMs from the core clock
+# They are hung on the register tree by hand below, because the tree builder
+# gives macros a tree of their own (an SRAM was clocked 150 ps before the
+# registers) and hangs each clock gate at the end of the register tree.
 set gate_pins {}
 set lane_pins {}
 set sram_pins [dict create]
@@ -45,12 +44,11 @@ if {[llength $lane_pins] != 8 || [dict size $sram_pins] != 8} {
   error "clock: expected 8 lanes and 8 SRAM pairs"
 }
 
-# Upsize the clock paths from the ports to the tree roots
-# Synthesis and placement left the input buffers and the test clock muxes'
-# gates at small drive and regular threshold, about 230 ps ahead of the root
-# buffer, and the derates spread every picosecond of that shared path into
-# skew. Each cell from a clock port to a mux output is swapped for the
-# largest SLVT cell of its family.
+# Upsize the clock paths from the ports
+# Swap every cell from a clock port to a mux output for the largest SLVT cell
+# of its family. Synthesis left these at small drive and regular threshold,
+# about 230 ps ahead of the root buffer, and the derates turned that common
+# path into skew.
 set front_nets {}
 foreach port {core_clk hclk scan_clk} {
   lappend front_nets [[$block findBTerm $port] getNet]
@@ -86,14 +84,13 @@ while {[llength $front_nets]} {
   }
 }
 
-# Upsize the core clock's gates
+# Upsize the core clock gates
 foreach iterm $gate_pins {
   [$iterm getInst] swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
 }
 
-# Build the register and hclk trees and each clock gate's own tree
-# The gates' outputs are listed, since a gated net left out of the list gets
-# no tree at all. SLVT buffers, as in the lane, keep the trees shallow.
+# List the nets to build trees on
+# Every gate output must be listed, because a gated net left out gets no tree.
 set clock_nets [list [$core_net getName] [$hclk_net getName]]
 foreach iterm [concat $gate_pins [$hclk_net getITerms]] {
   set inst [$iterm getInst]
@@ -103,20 +100,23 @@ foreach iterm [concat $gate_pins [$hclk_net getITerms]] {
 }
 puts "clock: trees for [llength $clock_nets] nets"
 
-# Hold the clock gates where placement put them
-# The tree builder moved the gates whose outputs it takes as trees of their
-# own: u_align.lane[2]'s eight entry gates went from the band into the
-# channel beside bank 2's pair, which then read 56.3% after the tree (run
-# top-route-seventh). Each gate is put back after the trees are built.
+# Record the clock gate places
+# The tree builder moves the gates whose outputs get trees, so every gate is
+# put back afterwards. u_align.lane[2]'s eight entry gates went into the
+# channel beside bank 2's pair, which then read 56.3% (run top-route-seventh).
 set gate_places [dict create]
 foreach iterm $gate_pins {
   set inst [$iterm getInst]
   dict set gate_places [$inst getName] [list $inst [$inst getLocation]]
 }
+
+# Build the trees with SLVT buffers, as in the lane
 clock_tree_synthesis -clk_nets [join $clock_nets " "] \
   -root_buf BUFx12_ASAP7_75t_SL -buf_list {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
   -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 40 \
   -sink_clustering_buffer BUFx12_ASAP7_75t_SL -repair_clock_nets
+
+# Put the gates back
 set moved 0
 dict for {name entry} $gate_places {
   lassign $entry inst place
@@ -126,12 +126,14 @@ dict for {name entry} $gate_places {
   }
 }
 puts "clock: $moved of [dict size $gate_places] clock gates put back where placement put them"
+
+# Find the core root buffer
 set root [$block findInst clkbuf_0_[$core_net getName]]
 if {$root eq "NULL"} {
   error "clock: no root buffer on [$core_net getName]"
 }
 
-# Clock buffers on nets of their own, and the nets' drivers
+# Create clock buffers and walk their nets
 proc clock_buffer {name master x y} {
   set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
   set net [odb::dbNet_create $::block ${name}_net]
@@ -154,7 +156,7 @@ proc driver_iterm {net} {
 }
 set root_net [output_net $root]
 
-# Mean of some places
+# Average a list of places
 proc mean_place {places} {
   set x 0.0
   set y 0.0
@@ -165,11 +167,10 @@ proc mean_place {places} {
   return [list [expr {$x / [llength $places]}] [expr {$y / [llength $places]}]]
 }
 
-# Lane trunk
-# The lanes' own trees are about 130 ps deep, so their pins are clocked that
-# much ahead of the top's registers. They get a trunk of their own from the
-# root buffer: a buffer in the middle of the band above them, one over each
-# half and one at each lane pin.
+# Build the lane trunk
+# Give the lanes their own trunk from the root buffer, with one buffer over the
+# band, one over each half and one at each lane pin. The lanes' internal trees
+# are about 130 ps deep, so their pins must be clocked that much earlier.
 set lane_places {}
 foreach iterm $lane_pins {
   regexp {lane\\?\[([0-9]+)} [[$iterm getInst] getName] -> k
@@ -197,8 +198,7 @@ foreach half {0 1} {
 }
 detailed_placement
 
-# Pins in clusters by place: k-means from seeds spread along x, as a dict of
-# cluster number to pins
+# Cluster pins by place (k-means)
 proc place_clusters {iterms count} {
   set places [lmap iterm $iterms {lrange [$iterm getAvgXY] 1 2}]
   set sorted [lsort -real -index 0 $places]
@@ -228,19 +228,17 @@ proc place_clusters {iterms count} {
   return $clusters
 }
 
-# Half perimeter of the box around some places, in microns
+# Measure a half perimeter in microns
 proc place_span {places} {
   set xs [lmap place $places {lindex $place 0}]
   set ys [lmap place $places {lindex $place 1}]
   return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::dbu)}]
 }
 
-# Split the leaves that spread over more than 40 um
-# The tree builder gave some gated nets and a few register leaves sinks up to
-# 150 um apart or far from their driver, and their clock pins saw up to
-# 131 ps of slew at TT, and leaves up to 50 um across still 62 ps. Each such
-# leaf's registers are put in clusters about 30 um across, each on a leaf of
-# its own beside them.
+# Split leaves wider than 40 um
+# Cluster such a leaf's registers about 30 um across, each cluster on a buffer
+# of its own. The tree builder left leaves up to 150 um across, with up to
+# 131 ps of clock slew at TT, and leaves 50 um across still saw 62 ps.
 set split 0
 set nets [concat [list $core_net $hclk_net] [lmap iterm $gate_pins {[[$iterm getInst] findITerm GCLK] getNet}]]
 while {[llength $nets]} {
@@ -282,17 +280,17 @@ detailed_placement
 puts "clock: $split leaves split off wide ones"
 
 # Time the bare trees in shift mode
-# scan_clk runs through both test clock muxes, so in shift mode it reaches
-# every sink of the core and hclk trees, and one balance there serves the
-# core tree's skew, the hclk port registers and the hold between the two
-# trees. The shift constraints are read before any mode's port delays refer
-# to a register's clock pin, because such a delay cannot be replaced later
-# in the session; the clocks are propagated by hand for the same reason.
+# Balance in shift mode, where scan_clk reaches every sink of both trees
+# through the test clock muxes. One balance then covers core skew, the hclk
+# port registers and hold between the trees. The shift constraints are read,
+# and the clocks propagated by hand, before any port delay refers to a clock
+# pin, because such a delay cannot be replaced later in the session.
 read_sdc [lindex $sdc_files 1]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Arrival of scan_clk at a pin at SS, midway between early and late, in ps
+# Read a pin's scan_clk arrival at SS in ps
+# The figure is midway between the early and late arrivals.
 proc pin_arrival {pin} {
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
   if {![dict exists $times scan_clk ss]} {
@@ -300,20 +298,22 @@ proc pin_arrival {pin} {
   }
   return [sta::time_sta_ui [dict get $times scan_clk ss]]
 }
+
+# Map an instance pin to its STA pin
 proc iterm_pin {iterm} {
   return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
-# Lane insertion as the lane's slow view was measured: its registers' mean
-# arrival from its core_clk pin at SS
+# Read the lane's mean insertion at SS
 set handle [open [lindex $macro_extra_files 0]]
 set lane_insertion [lindex [regexp -all -inline {[-0-9.]+} [lindex [split [string trim [read $handle]] "\n"] end]] end]
 close $handle
 
-# Taps: every net of the register tree between its root buffer and the
-# leaves, with the arrival at its driver and its pins' places
-# A pair's leaf hung on a register leaf was the latest sink of that leaf, so
-# the balance below left the leaf's own 30 registers up to 98 ps early.
+# List the register tree's taps
+# A tap is a net between the root buffer and the leaves, kept with its driver
+# arrival and pin places. Leaf nets are left out, because an SRAM leaf hung on
+# a register leaf became its latest sink and left the leaf's 30 registers up
+# to 98 ps early.
 proc tree_taps {start} {
   sta::worst_slack_cmd max
   set taps {}
@@ -346,11 +346,11 @@ proc tree_taps {start} {
   return $taps
 }
 
-# The tap that best gives the goal at a point, with the delay that the
-# branch adds and about 0.5 ps a micron of wire to the tap's nearest pin, and
-# that pin's place. A tap takes at most three branches. Taps within 40 um
-# alone, as first written, left a gate cluster 104 ps after the goal and
-# the whole tree's target 49 ps later.
+# Pick the tap that best meets a goal
+# The estimate adds the branch delay and about 0.5 ps/um of wire to the tap's
+# nearest pin, and a tap takes at most three branches. Every tap is searched,
+# because taps within 40 um alone left a gate cluster 104 ps late and moved
+# the tree's target 49 ps later.
 proc best_tap {x y goal delay} {
   set best ""
   set best_error 0
@@ -378,7 +378,7 @@ proc best_tap {x y goal delay} {
   return $best
 }
 
-# Clock sinks below a net, through buffers and clock gates
+# Collect the clock sinks below a net
 proc sinks_below {net} {
   set found {}
   set nets [list $net]
@@ -402,10 +402,10 @@ proc sinks_below {net} {
   return $found
 }
 
-# A feed buffer that drives a branch's leaf from its tap
-# The feed stands beside the tap and drives the long wire to the leaf, which
-# stands beside its sinks. From a leaf at the tap, an SRAM pair's clock pins
-# saw up to 260 ps of slew at TT.
+# Add a feed buffer above a leaf
+# The feed is placed at the tap and drives the long wire to the leaf beside
+# its sinks. With the leaf itself at the tap, an SRAM pair's clock pins saw up
+# to 260 ps of slew at TT.
 proc feed_buffer {leaf} {
   lassign [[$leaf getInst] getLocation] x y
   set feed [clock_buffer clkbuf_feed_[[$leaf getInst] getName] BUFx12_ASAP7_75t_SL $x $y]
@@ -413,7 +413,7 @@ proc feed_buffer {leaf} {
   return [$feed findITerm A]
 }
 
-# SRAM pairs, each on a leaf of its own
+# Give each SRAM pair a leaf
 set branches {}
 dict for {bank pins} $sram_pins {
   lassign [mean_place [lmap iterm $pins {lrange [$iterm getAvgXY] 1 2}]] x y
@@ -424,10 +424,9 @@ dict for {bank pins} $sram_pins {
   lappend branches [list [feed_buffer [$buffer findITerm A]] $pins 50.0 [list $x $y]]
 }
 
-# Clock gates in clusters of about ten, each cluster on a leaf of its own
-# About 70% of the top's registers are gated. On a tree of their own the
-# gates stood seven buffers below the root, and the gated registers came
-# 166 ps after the others.
+# Give each cluster of ten gates a leaf
+# About 70% of the registers are gated. On a tree of their own the gates sat
+# seven buffers below the root, and the gated registers came 166 ps late.
 set clusters [place_clusters $gate_pins [expr {max(1, round([llength $gate_pins] / 10.0))}]]
 dict for {k members} $clusters {
   lassign [mean_place [lmap iterm $members {lrange [$iterm getAvgXY] 1 2}]] x y
@@ -440,10 +439,9 @@ dict for {k members} $clusters {
 puts "clock: [llength $gate_pins] clock gates in [dict size $clusters] clusters"
 
 # Hang each branch on the register tree
-# Each feed buffer stands beside its tap's nearest pin. The tap is aimed
-# 10 ps ahead of the registers' mean, because the balance below can delay a
-# leaf but never speed it up, and it is chosen again with the delay measured
-# on the first pass.
+# Aim each tap 10 ps ahead of the register mean, because the balance can delay
+# a leaf but cannot speed it up. The second pass picks the taps again with the
+# branch delays measured on the first.
 foreach pass {1 2} {
   sta::worst_slack_cmd max
   set goal [expr {[mean_clock_arrival scan_clk ss] - 10}]
@@ -481,14 +479,12 @@ foreach pass {1 2} {
     [tcl::mathfunc::min {*}$errors] [tcl::mathfunc::max {*}$errors] $goal]
 }
 
-# Clock sinks below the two mux outputs
-# Each sink is a register's clock pin, an SRAM clock pin or a lane's core_clk
-# pin, whose registers are clocked the lane's own insertion later. The nodes
-# are the clock buffers and gates, each listed with the nodes above it. The
-# sinks that share a net with a node, and those ahead of the latest sink on
-# their net by about a leaf buffer's delay, form a group node of their own,
-# so that they can be delayed apart from the sinks beside them. A leaf that
-# the tree builder stretched over a long wire spread its own sinks by 50 ps.
+# Collect the sinks below both mux outputs
+# A sink is a register or SRAM clock pin, or a lane's core_clk pin counted
+# with the lane insertion, and it lists the buffers and gates above it. Sinks
+# beside a node, or a leaf buffer's delay ahead of the latest sink on their
+# net, form a group node that can be delayed on its own. A leaf that the tree
+# builder stretched over a long wire spread its sinks by 50 ps.
 proc clock_sinks {} {
   sta::worst_slack_cmd max
   set sinks {}
@@ -544,39 +540,36 @@ proc clock_sinks {} {
   return $sinks
 }
 
-# Useful skew for each bank's result registers
-# The A stage's forward select, saturating add and result register missed
-# setup by 44 ps at SS in run top-route-third (73 endpoints, all but a few
-# into result_data), while the paths out of result_data, into the write
-# queue and the port data, had 280 ps or more to spare. The balance aims the
-# result registers, which hang on their own clock gate, 40 ps after the
-# others, so each sink's arrival counts that much less here.
+# Clock the bank result registers 40 ps late
+# The A stage missed setup by 44 ps at SS in run top-route-third (73
+# endpoints, mostly into result_data), while the paths out of result_data,
+# into the write queue and the port data, had 280 ps or more to spare. The
+# result registers have their own clock gate, and their arrivals count 40 ps
+# less in the balance.
 set late_pattern {\.u_bank\.result_(data|address)\[}
 set late_skew 40.0
 
-# Delay cells for the balance, with their delay at SS in ps, first as
-# estimated and then as measured
+# Set the balance tolerance and delay cells
+# The SS delays in ps are estimates until the first round measures them.
 set tolerance 4.0
 set delay_cells [dict create BUFx2_ASAP7_75t_SL 18.0 BUFx2_ASAP7_75t_L 24.0 BUFx2_ASAP7_75t_R 32.0]
 set delay_buffers [dict create]
 
-# Leaf cell for a group, which a delay cell would drive too slowly
+# Set the group leaf cell
+# A delay cell would drive a whole group too slowly.
 set group_cell BUFx8_ASAP7_75t_SL
 set group_delay 18.0
 set group_buffers {}
 
-# Balance every sink to the core tree's latest
-# The target is the latest sink before the balance, and each node is delayed
-# by what all the sinks below it lack, less what the nodes above it already
-# add. A delay buffer goes in at the node's input, and the largest cell that
-# does not overshoot by more than the tolerance is taken. A chain covers at
-# most three quarters of a large lack in one round, so that a few rounds
-# settle every leaf within the tolerance without passing the target. A lack
-# below one delay cell is carried down to the nodes below, and a group first
-# gets a leaf of its own. Smaller drives in place of a delay cell added more
-# than they were meant to, and each overshoot raised the target for the
-# whole tree. The hclk tree is delayed to the same target. The tree builder
-# ignores set_clock_latency on pins, so buffers are the only means.
+# Balance every sink to the latest core sink
+# Each node is delayed by what all sinks below it lack, less what the nodes
+# above it already add. The chain at the node input uses the largest cell that
+# overshoots by no more than the tolerance, and covers at most three quarters
+# of a large lack per round, so that a few rounds settle every leaf without
+# passing the target. Smaller drives in place of delay cells overshot and
+# raised the target for the whole tree. The hclk tree goes to the same target.
+# Buffers are the only means, because the tree builder ignores
+# set_clock_latency on pins.
 for {set round 1} {$round <= 10} {incr round} {
   set sinks [lsort -real -index 0 [clock_sinks]]
   if {$round == 1} {
@@ -611,7 +604,7 @@ for {set round 1} {$round <= 10} {incr round} {
     set group_delay [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
   }
 
-  # Latest sink below each node, and its depth
+  # Find each node's latest sink and depth
   set latest [dict create]
   set parent [dict create]
   set depth [dict create]
@@ -629,9 +622,8 @@ for {set round 1} {$round <= 10} {incr round} {
     }
   }
 
-  # Delay the nodes, from the root down
-  # A lack that no cell can take up is carried down to the nodes below, whose
-  # own lacks it adds to.
+  # Delay the nodes from the root down
+  # A lack too small for any cell is carried down to the nodes below.
   set carried [dict create]
   set inserted 0
   set order [lsort -integer -index 1 [lmap node [dict keys $latest] {list $node [dict get $depth $node]}]]
@@ -647,8 +639,8 @@ for {set round 1} {$round <= 10} {incr round} {
       continue
     }
 
-    # Give a group a leaf buffer of its own beside its sinks, whose input is
-    # a node that the next round can delay
+    # Give a group its own leaf buffer
+    # The buffer's input is a node that the next round can delay.
     if {[lindex $node 0] eq "group"} {
       if {$lack < $group_delay - $tolerance} {
         continue
@@ -666,7 +658,7 @@ for {set round 1} {$round <= 10} {incr round} {
       continue
     }
 
-    # Delay a node by a chain at its input, or through the nodes below
+    # Chain delay cells at the node input
     set inst [$node getInst]
     set cell ""
     dict for {name delay} $delay_cells {
@@ -703,20 +695,19 @@ detailed_placement
 estimate_parasitics -placement
 
 # Repair hold in shift mode
-# Here scan_clk clocks both trees, and the paths between the hclk and the core
-# registers, which the functional mode leaves to their synchronizers, must
-# hold. The other ports are set aside for this repair alone, because their
-# delays are still counted from the ideal edge. The functional repair and the
-# last shift repair below cover them.
+# scan_clk clocks both trees here, so the hclk-to-core paths that the
+# functional mode leaves to synchronizers must hold. The other ports are false
+# paths for hold during this repair only, because their delays still count
+# from the ideal edge. The functional and final shift repairs cover them.
 set other_inputs [get_ports [lsearch -all -inline -not -exact [lmap port [all_inputs] {get_full_name $port}] scan_en]]
 set_false_path -hold -from $other_inputs
 set_false_path -hold -to [all_outputs]
 
-# Time scan_en from the register nearest the mean shift clock arrival
-# Only shift mode times scan_en. A reference pin gives each corner its own
-# mean, as sign-off counts it. One number cannot: the fast corner's mean of
-# 340 ps launched scan_en 154 ps ahead of the slow corner's mean, and the
-# repair started from -160 ps on SE pins at SS.
+# Time scan_en from the register nearest the mean
+# A reference pin gives each corner its own mean arrival, as sign-off counts
+# it. A single number cannot, because the FF mean of 340 ps launched scan_en
+# 154 ps ahead of the SS mean, and the repair then started from -160 ps on SE
+# pins at SS.
 unset_input_delay -clock scan_clk [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival scan_clk] -min 0 [get_ports scan_en]
 unset_dont_use $hold_delay_cells
@@ -727,12 +718,10 @@ unset_path_exceptions -hold -to [all_outputs]
 detailed_placement
 
 # Return to the functional mode
-# scan_clk stays defined, because deleting it would delete scan_en's delay,
-# and OpenSTA fails some time after a delay with a reference pin is deleted.
-# With scan_mode low it reaches no register, so scan_en is not timed in this
-# mode. The chain outputs keep no shift delay, and the functional constraints,
-# read again now that the tree is built, replace the other ports' delays and
-# count their budgets from the measured arrival.
+# Keep scan_clk defined, because deleting it deletes scan_en's delay and
+# OpenSTA fails some time after a delay with a reference pin is deleted. With
+# scan_mode low it reaches no register. The functional constraints are read
+# again so that the port budgets count from the measured arrival.
 unset_output_delay -clock scan_clk [get_ports scan_out*]
 unset_case_analysis [get_ports rx_fclk*]
 set clock_tree_built 1
@@ -740,11 +729,10 @@ read_sdc [lindex $sdc_files 0]
 estimate_parasitics -placement
 
 # Buffer scan_mode and the reordered chains
-# Repair skips a net under case analysis, so scan_mode is freed for this
-# repair alone. Its loads are the test clock muxes' selects at the roots of
-# both trees and the lanes' scan_mode pins, which have no slew limit of their
-# own. Repair left a 200 um wire along the lanes, with 1.3 ns of slew at
-# lane 7, so each lane pin first gets a buffer of its own beside it.
+# Give each lane's scan_mode pin its own buffer first, because repair left a
+# 200 um wire along the lanes with 1.3 ns of slew at lane 7 (the lane pins
+# have no slew limit of their own). scan_mode is freed from case analysis for
+# this repair alone, because repair skips such nets.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "avg_lane"} {
@@ -770,10 +758,10 @@ set_case_analysis 0 [get_ports scan_mode]
 estimate_parasitics -placement
 
 # Repair setup at SS, then hold at every corner
-# The SRAMs' input pins get 30 ps of hold uncertainty in place of 8 for the
-# routes to their pins on M4, which took up to 16 ps of hold back from the
-# placement's estimate. 50 ps, as first set, added hold buffers in the
-# channels, which must stay under 55% density.
+# Hold at the SRAM inputs gets 30 ps of uncertainty instead of 8, because the
+# M4 routes to their pins took up to 16 ps of hold back from the placement
+# estimate. 50 ps added hold buffers in the channels, which must stay under
+# 55% density.
 repair_timing -setup -setup_margin 0 -repair_tns 100
 set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x64" *] -filter "is_clock"]
 set_clock_uncertainty -hold 30 $sram_clock_pins
@@ -783,13 +771,13 @@ set_dont_use $hold_delay_cells
 unset_clock_uncertainty -hold $sram_clock_pins
 detailed_placement
 
-# Repair hold in shift mode again, on the ports too
-# The functional repairs move the registers' arrivals against the shift mean,
-# and a pulse programmer input then missed shift hold by 2 ps at FF. Each
-# shift input gets its sign-off delay from the register nearest the mean as
-# an added delay, since the functional delays with their reference pins
-# cannot be replaced. With scan_mode low again, neither clock's delays reach
-# a register of the other mode.
+# Repair shift hold again, ports included
+# The functional repairs move the register arrivals against the shift mean,
+# and a pulse programmer input then missed shift hold by 2 ps at FF. Each shift
+# input gets its sign-off delay from the register nearest the mean as an added
+# delay, because the functional delays with reference pins cannot be replaced.
+# With scan_mode low afterwards, neither mode's delays reach the other's
+# registers.
 estimate_parasitics -placement
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 0 [get_ports rx_fclk*]

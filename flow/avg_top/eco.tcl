@@ -4,42 +4,37 @@
 set eco_setup_margin 0
 set eco_hold_margin 0
 
-# Repair slew and load to 10% under their limits
-# On the routed top before its ECO, sign-off found 5 pins up to 0.375 ns
-# against 0.32 ns at SS (run top-route-third), on its own extraction, so the
-# repair keeps a margin for the difference between the two extractions.
+# Repair slew and load to 10% under the limits
+# The margin covers the gap between the flow's and sign-off's extractions.
+# Sign-off found 5 pins at up to 0.375 ns against 0.32 ns at SS on the routed
+# top (run top-route-third).
 set eco_slew_margin 10
 set eco_cap_margin 10
 
 # Route the ECO under the default rules
-# On the routed top read back from its database (run top-route-sixth), the
-# ECO's detailed route found 1,888 metal spacing markers on M1 and M2 between
-# the clock tree's 300 root and gate nets, which carry the tree's
-# double-spacing rules, and the rails or the clock cells' own pins, where the
-# route stage had left no marker; it stopped twice on DRT-1231.
+# Clear the clock nets' double-spacing rules, because the ECO's detailed route
+# found 1,888 M1 and M2 spacing markers between the tree's 300 root and gate
+# nets and the rails or clock cell pins, and stopped twice on DRT-1231 (run
+# top-route-sixth). The route stage had left no marker there.
 set eco_clear_ndr 1
 
-# Bring late core_clk port registers back toward the registers' mean
-# Sign-off holds every register on a core_clk port path within 44.4 ps of
-# the mean clock arrival of all core_clk registers, at each corner. The
-# clock stage balances every sink to one target on estimated wires, and in
-# run top-route-eleventh two routed nets of the branch above the readout's
-# dma_slot registers came out 25 ps slower than their estimate: those
-# registers stood 56.5 ps after the mean at SS, behind two delay buffers
-# that the balance had added for them. The functional pass takes out such
-# delay buffers, nearest the register first, while the whole cone below a
-# buffer is port registers more than the goal late, and while no register
-# of the cone comes out more than the goal early. The nets that this
-# changes are unrouted and routed again with the repair's.
+# Pull late core_clk port registers toward the mean
+# Sign-off holds core_clk port registers within 44.4 ps of the mean register
+# arrival at each corner. In run top-route-eleventh the readout's dma_slot
+# registers came out 56.5 ps late at SS, behind two balance delay buffers,
+# because two routed nets above them were 25 ps slower than estimated. The
+# functional pass removes such buffers, nearest the register first, while the
+# cone below is all port registers later than the goal and none of them would
+# end up more than the goal early.
 set port_skew_goal 20.0
 set eco_always_edit 1
 set port_inputs {pp_* dma_ready}
 set port_outputs {dma_data* dma_valid dma_last dma_slot*}
 
-# Port registers of core_clk, by database instance name, with their clock pin
+# Find the core_clk port registers
 proc port_registers {} {
   set registers [dict create]
-  # Read each search's paths before the next search, which frees them
+  # Read each search's paths before the next search frees them
   foreach search [list [list -from [get_ports $::port_inputs] -endpoint_path_count 1] \
                        [list -to [get_ports $::port_outputs] -endpoint_path_count 20 -unique_paths_to_endpoint]] {
     foreach path [find_timing_paths {*}$search -path_delay max -group_path_count 100000] {
@@ -57,7 +52,7 @@ proc port_registers {} {
   return $registers
 }
 
-# core_clk arrival at an instance pin at SS, midway between early and late, in ps
+# Read a pin's core_clk arrival at SS in ps
 proc core_arrival {iterm} {
   set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
@@ -67,7 +62,7 @@ proc core_arrival {iterm} {
   return [sta::time_sta_ui [dict get $times core_clk ss]]
 }
 
-# Clocked instances below a clock buffer, through buffers and gates
+# Collect the clocked instances below a buffer
 proc clock_cone {buffer} {
   set sinks {}
   set stack [list [[$buffer findITerm Y] getNet]]
@@ -91,6 +86,7 @@ proc clock_cone {buffer} {
   return $sinks
 }
 
+# Remove delay buffers above late port registers
 proc balance_port_registers {} {
   set block [ord::get_db_block]
   sta::worst_slack_cmd max
@@ -106,9 +102,7 @@ proc balance_port_registers {} {
   puts [format "eco: %d core_clk port registers from %+.1f to %+.1f ps of the registers' mean %.1f ps at SS" \
     [llength $offsets] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean]
 
-  # Walk up from each late register through the buffers whose cone is late
-  # port registers alone, and take out delay buffers while the register
-  # stays the goal after the mean
+  # Walk up from each late register
   set removed {}
   dict for {name offset} $arrivals {
     if {$offset <= $::port_skew_goal} {
@@ -142,7 +136,7 @@ proc balance_port_registers {} {
         if {$least - $delay < -$::port_skew_goal} {
           break
         }
-        # Hang the buffer's loads on its input net, then remove it
+        # Move the loads up and delete the buffer
         set in_net [$input getNet]
         set out_net [[$buffer findITerm Y] getNet]
         foreach load [$out_net getITerms] {
@@ -166,8 +160,8 @@ proc balance_port_registers {} {
   }
   puts "eco: [llength $removed] clock delay buffers taken out for the port registers[expr {[llength $removed] ? ": [join $removed {, }]" : ""}]"
 
-  # Estimate and read the parasitics again, as the pass began, since the
-  # estimator stops on the removed nets (EST-0104)
+  # Reload the parasitics as the pass began
+  # The estimator stops on the removed nets otherwise (EST-0104).
   if {[llength $removed]} {
     estimate_parasitics -placement
     foreach corner $::corners {
@@ -176,8 +170,9 @@ proc balance_port_registers {} {
   }
 }
 
-# Once, in the functional pass, as soon as the incremental global route has
-# started, so that the pass counts the changed nets with its own
+# Run once when the functional global route starts
+# Hooking the incremental global route lets the pass reroute the changed nets
+# with its own.
 proc balance_port_registers_once {command code result op} {
   if {$::eco_mode eq "func" && [string match "*-start_incremental*" $command] && ![info exists ::port_registers_balanced]} {
     set ::port_registers_balanced 1

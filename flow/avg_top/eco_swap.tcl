@@ -1,13 +1,6 @@
 # avg_top threshold swap on the routed top
 
-# The swap pass takes the cells on the paths under the setup margin to
-# SLVT, whose cells have the same pins and outline as the LVT and RVT ones
-# and differ only in their threshold layers. Every wire stays, so the
-# extraction before the swap stays valid, and the slack that the pass reads
-# is the routed slack. The functional repair cannot do this: its estimate of
-# the nets that it changes left a repair to +0.5 ps at -37.2 ps once routed
-# (run release-1.0).
-
+# Load the routed database
 set eco_from $::env(FLOW_ECO_FROM)
 set eco_to $::env(FLOW_ECO_TO)
 set input_db $::env(FLOW_OUT)/$eco_from.odb
@@ -18,11 +11,11 @@ read_sdc [lindex $sdc_files 0]
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Setup margin and round limit
+# Set the margin and round limit
 set swap_margin 5.0
 set swap_rounds 20
 
-# Routed parasitics, one read a corner
+# Read the routed parasitics at each corner
 proc read_parasitics {} {
   foreach corner $::corners {
     read_spef -corner $corner $::out/$::eco_from.spef
@@ -30,12 +23,13 @@ proc read_parasitics {} {
 }
 read_parasitics
 
-# Worst slack at one corner, in ps
+# Get the worst slack at a corner in ps
 proc worst {scene kind} {
   expr {[sta::worst_slack_scene [sta::find_scene $scene] $kind] * 1e12}
 }
 
-# Setup with the scan controls held, hold with them free, as the ECO judges
+# Measure setup and hold as the ECO does
+# Setup is timed with the scan controls held at 0 and hold with them free.
 set scan_ports [get_ports {scan_en scan_in*}]
 proc figures {} {
   set_case_analysis 0 $::scan_ports
@@ -48,7 +42,7 @@ proc figures {} {
 set before [figures]
 puts [format "eco_swap: routed, setup %.1f ps at SS and %.1f ps at FF, hold %.1f ps at SS and %.1f ps at FF" {*}$before]
 
-# SLVT twin of a cell, if it is free to swap
+# Find a cell's SLVT twin
 proc slvt_twin {inst} {
   set master [$inst getMaster]
   set name [$master getName]
@@ -68,7 +62,11 @@ proc slvt_twin {inst} {
   return $twin_master
 }
 
-# Swap the cells of the failing paths, worst first
+# Swap cells on failing paths to SLVT, worst first
+# SLVT cells share the pins and outline of their LVT and RVT twins, so every
+# wire stays and the routed extraction stays valid. The functional repair
+# cannot do this, because its estimate of the nets it changes left a repair
+# at +0.5 ps that read -37.2 ps once routed (run release-1.0).
 set swapped {}
 set_case_analysis 0 $scan_ports
 for {set round 1} {$round <= $swap_rounds} {incr round} {
@@ -100,7 +98,7 @@ for {set round 1} {$round <= $swap_rounds} {incr round} {
   }
 }
 
-# Figures on the parasitics read again
+# Measure again on fresh parasitics
 read_parasitics
 set after [figures]
 puts [format "eco_swap: after %d swaps, setup %.1f ps at SS and %.1f ps at FF, hold %.1f ps at SS and %.1f ps at FF" \
@@ -109,7 +107,8 @@ if {[lindex $after 3] < 0 && [lindex $after 3] < [lindex $before 3]} {
   error "eco_swap: the swaps broke hold at FF ([format %.1f [lindex $after 3]] ps)"
 }
 
-# Database and parasitics, the wires unchanged
+# Write the database and copy the parasitics
+# The wires are unchanged, so the routed SPEF still holds.
 write_db $out/$eco_to.odb
 file copy -force $out/$eco_from.spef $out/$eco_to.spef
 stage_report $eco_to

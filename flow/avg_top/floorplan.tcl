@@ -3,10 +3,12 @@
 set db [ord::get_db]
 set block [ord::get_db_block]
 
+# Convert database units to microns
 proc microns {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
+# List the instances of a master
 proc instances_of {master_name} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -17,8 +19,9 @@ proc instances_of {master_name} {
   return $found
 }
 
-# The lane pitch is the multiple of 0.144 um nearest 50 um. Every lane then sees the same
-# phase of the M3 and M5 tracks, so one lane pin placement serves all eight instances.
+# Set the lane pitch to 49.968 um
+# It is the multiple of 0.144 um nearest 50 um. Every lane then sees the same
+# M3 and M5 track phase, and one pin placement serves all eight instances.
 set lane_pitch 49.968
 set lane_master [$db findMaster avg_lane]
 set lane_width [microns [$lane_master getWidth]]
@@ -27,11 +30,12 @@ set sram_master [$db findMaster fakeram_256x64]
 set sram_width [microns [$sram_master getWidth]]
 set sram_height [microns [$sram_master getHeight]]
 
-# Heights from the south edge up: a strip of rows for the converter port buffers, the lanes,
-# a 22.68 um band of top logic above them, the SRAM pairs, and a 14.04 um strip for the
-# readout collection. The band and the strip hold the top's cells at about half of their rows
-# after the tree. The pair base is a multiple of 2.16 um, so the SRAM pins land on M4 tracks
-# and the rows beside them start on a whole row.
+# Set the heights from the south edge up
+# From the bottom come a row for the converter port buffers, the lanes, a
+# 22.68 um band of top logic, the SRAM pairs and a 14.04 um strip for the
+# readout collection. The band and strip hold the top's cells at about half of
+# their rows after the tree. The pair base is a multiple of 2.16 um so that
+# the SRAM pins land on M4 tracks and the rows beside them start whole.
 set core_margin_x 1.08
 set core_bottom 1.08
 set lane_y 2.16
@@ -42,13 +46,13 @@ set core_top [expr {$pair_y + $sram_height + $strip_height}]
 set die_width [expr {8 * $lane_pitch}]
 set die_height [expr {$core_top + 1.14}]
 
-# Die, rows and tracks
+# Make the die, rows and tracks
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin_x $core_bottom [expr {$die_width - $core_margin_x}] $core_top]
 source $platform_dir/openRoad/make_tracks.tcl
 
-# Place the lanes along the south edge, lane 0 at the west, all R0
+# Place the lanes R0 along the south edge
 set lane_x0 [expr {0.144 * round(($die_width - 7 * $lane_pitch - $lane_width) / 2 / 0.144)}]
 set lane_count 0
 foreach inst [instances_of avg_lane] {
@@ -59,8 +63,9 @@ foreach inst [instances_of avg_lane] {
 }
 puts "floorplan: die $die_width x $die_height, $lane_count lanes at x = $lane_x0 + k * $lane_pitch, y = $lane_y"
 
-# Place each bank's SRAM pair over the lane column of the same number. The two macros face
-# each other across the channel: u_sram_0 mirrored on the west, u_sram_1 unmirrored on the east.
+# Place each SRAM pair over its lane
+# The two macros face each other across the channel, with u_sram_0 mirrored
+# (MY) on the west and u_sram_1 in R0 on the east.
 set channel_width 12.0
 set pair_width [expr {2 * $sram_width + $channel_width}]
 set pair_offset [expr {($lane_width - $pair_width) / 2}]
@@ -80,14 +85,15 @@ foreach inst [instances_of fakeram_256x64] {
 }
 puts "floorplan: $sram_count SRAMs in pairs at x = $lane_x0 + $pair_offset + b * $lane_pitch, y = $pair_y, channel $channel_width"
 
-# Cut rows under the macros, with 2 um beside them for the SRAM pins in the channels and four
-# rows above and below, where no macro has pins. Rows left between the pairs are too short to
-# use and are removed as well.
+# Cut the rows under the macros
+# The 2 um side halo leaves room for the SRAM pins in the channels. Rows left
+# between the pairs are too short to use and are removed as well.
 set macro_halo 2.0
 cut_rows -halo_width_x $macro_halo -halo_width_y 1.08 -row_min_width 2.0
 
-# Converter pins straight below each lane's south pins, on the same layer and width, so the
-# top-level routes are equal for all eight lanes
+# Place converter pins below the lane pins
+# Each keeps its lane pin's layer and width so that all eight lanes get equal
+# top-level routes.
 set south_count 0
 foreach inst [instances_of avg_lane] {
   set lane_bottom [[$inst getBBox] yMin]
@@ -113,7 +119,7 @@ foreach inst [instances_of avg_lane] {
 }
 puts "floorplan: $south_count converter pins below the lanes"
 
-# Place a group of pins in order along one edge, one every 12 tracks from the given start
+# Place a row of pins every 12 tracks
 proc place_pin_row {names edge start} {
   set step 0.576
   set position $start
@@ -128,6 +134,7 @@ proc place_pin_row {names edge start} {
   return [llength $names]
 }
 
+# List the ports that match a pattern
 proc ports_matching {pattern} {
   set names {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -138,8 +145,8 @@ proc ports_matching {pattern} {
   return [lsort -dictionary $names]
 }
 
-# Pulse programmer and DMA at the centre of the north edge, with core_clk at the die's
-# centre line between them and core_rst_n beside it
+# Place pulse programmer and DMA pins north
+# core_clk sits on the die's centre line between them, with core_rst_n beside it.
 set north_west [concat [ports_matching {^pp_}] core_rst_n]
 set north_east [concat [ports_matching {^dma_(ready|valid|last|slot)}] [ports_matching {^dma_data}]]
 set centre [expr {0.012 + 0.048 * round(($die_width / 2 - 0.012) / 0.048)}]
@@ -147,7 +154,7 @@ place_pin -pin_name core_clk -layer M5 -location [list $centre [expr {$die_heigh
 place_pin_row $north_west north [expr {$centre - 0.576 * [llength $north_west]}]
 place_pin_row $north_east north [expr {$centre + 0.576}]
 
-# AHB-Lite on the east edge beside the band and the pairs, clock and reset in the middle
+# Place the AHB-Lite pins on the east edge
 set ahb_inputs [ports_matching {^h(sel|addr|trans|write|size|burst|prot|mastlock|ready$|wdata)}]
 set ahb_outputs [ports_matching {^h(rdata|readyout|resp)}]
 set east_pins [concat $ahb_inputs hclk hresetn $ahb_outputs]
@@ -155,11 +162,11 @@ set east_centre [expr {($lane_y + $lane_height + $core_top) / 2}]
 set east_start [expr {0.012 + 0.048 * round(($east_centre - 0.576 * [llength $east_pins] / 2) / 0.048)}]
 place_pin_row $east_pins east $east_start
 
-# Scan on the west edge beside the band
+# Place the scan pins on the west edge
 set west_pins [concat scan_clk scan_mode scan_en [ports_matching {^scan_in}] [ports_matching {^scan_out}]]
 place_pin_row $west_pins west [expr {0.012 + 0.048 * round(($lane_y + $lane_height + 4.0) / 0.048)}]
 
-# Fail on any port left without a place
+# Fail on unplaced ports
 set unplaced {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
@@ -171,11 +178,12 @@ if {[llength $unplaced] > 0} {
 }
 puts "floorplan: [llength [$block getBTerms]] ports placed"
 
-# Well taps by the platform's rule, every 25 um and at the row ends
+# Insert well taps and end caps
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell
 
-# Add a tap to any row that the rule above left without one. Short rows beside a macro are
-# the usual case, and every cell must lie within 30 um of a tap along both wells.
+# Tap every row left without a tap
+# Short rows beside a macro can miss out, and every cell must lie within 30 um
+# of a tap along both wells.
 set tap_master [$db findMaster $tap_cell]
 set taps_by_row [dict create]
 foreach inst [$block getInsts] {
@@ -206,21 +214,24 @@ foreach row [$block getRows] {
 }
 puts "floorplan: $added taps added to rows that had none"
 
-# Converter port buffers
-# Every converter port gets the same buffer under its lane pin, so that the eight lanes keep
-# equal routes from the die edge. The buffers stand in a row of their own below the lanes,
-# which the halo cut, with taps at the same places under every lane. The lane pitch is not a
-# multiple of the 54 nm site, so a buffer sits up to 36 nm off the same place under some lanes.
+# Add the converter port buffers
+# Every converter port gets the same cell under its lane pin, so that the
+# eight lanes keep equal routes from the die edge. The cells sit in a row of
+# their own below the lanes, with taps at the same places under every lane.
+# The lane pitch is not a multiple of the 54 nm site, so a cell can sit up to
+# 36 nm off under some lanes.
 set port_buffer_cell BUFx4f_ASAP7_75t_L
-# The converter's data and frame inputs get two delay cells in place of the buffer, the
-# same under every lane. In shift mode each input's minimum delay of 0 counts from the top
-# registers' mean scan_clk arrival, and each lane's capture flops are clocked after it
-# through the lane's clock mux: flat, with the buffer alone, their hold missed by 21.7 ps at
-# SS and 26.6 ps at FF (run release-1.0). Each HB4xp67 cell measured 105 to 112 ps at SS
-# and 47 to 50 ps at FF on these inputs, and two of them left flat shift hold passing with
-# 54.2 ps of functional capture setup slack at SS (run top-route-ninth). rx_fclk keeps the
-# buffer.
+
+# Delay each data and frame input by two HB4xp67 cells
+# In shift mode the inputs' zero minimum delay counts from the top registers'
+# mean scan_clk arrival, while the capture flops are clocked later through the
+# lane's clock mux. With the buffer alone, flat shift hold missed by 21.7 ps at
+# SS and 26.6 ps at FF (run release-1.0). Two cells (105 to 112 ps each at SS,
+# 47 to 50 ps at FF) pass it and leave 54.2 ps of capture setup slack at SS
+# (run top-route-ninth). rx_fclk keeps the buffer.
 set port_delay_cells {HB4xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# Create the port buffer row
 set port_buffer_master [$db findMaster $port_buffer_cell]
 set row_site [[lindex [$block getRows] 0] getSite]
 set site_width [microns [$row_site getWidth]]
@@ -238,16 +249,20 @@ set row_sites [expr {int(($die_width - 2 * $core_margin_x) / $site_width)}]
 odb::dbRow_create $block PORT_BUFFER_ROW $row_site $row_x [expr {round($buffer_row_y * $dbu)}] \
   $buffer_row_orient HORIZONTAL $row_sites [$row_site getWidth]
 
+# Lock a cell at a place in microns
 proc place_fixed {inst x y orient} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   $inst setOrient $orient
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus LOCKED
 }
+
+# Snap x to the site grid
 proc on_site {x} {
   return [expr {$::core_margin_x + $::site_width * round(($x - $::core_margin_x) / $::site_width)}]
 }
 
+# Buffer each lane's converter pins
 set port_buffer_insts {}
 foreach inst [instances_of avg_lane] {
   regexp {lane\\?\[([0-9]+)} [$inst getName] -> k
@@ -277,7 +292,7 @@ foreach inst [instances_of avg_lane] {
       lappend port_buffer_insts $buffer
       continue
     }
-    # The delay cells side by side across the pin's place, the first from the port
+    # Insert the delay cells side by side under the pin
     set chain {}
     foreach cell $port_delay_cells {
       set stage [llength $chain]
@@ -299,16 +314,16 @@ foreach inst [instances_of avg_lane] {
   }
 }
 
-# Row ends
+# Cap the row ends with taps
 set tap_sites [expr {[[$db findMaster $tap_cell] getWidth] / [$row_site getWidth]}]
 foreach {x label} [list $core_margin_x WEST [expr {$core_margin_x + ($row_sites - $tap_sites) * $site_width}] EAST] {
   set tap [odb::dbInst_create $block [$db findMaster $tap_cell] "PORT_BUFFER_TAP_$label"]
   place_fixed $tap [on_site $x] $buffer_row_y $buffer_row_orient
 }
 
-# Keep the placer's cells out of the buffer row
-# The blockages cover only the free sites between the fixed cells, since the legalizer counts
-# a fixed cell under a blockage as placed outside the rows.
+# Block the buffer row to the placer
+# Cover only the free sites between the fixed cells, because the legalizer
+# counts a fixed cell under a blockage as placed outside the rows.
 set row_top [expr {round(($buffer_row_y + $row_height) * $dbu)}]
 set spans {}
 foreach inst [$block getInsts] {
@@ -334,10 +349,11 @@ if {$row_end > $free_x} {
 }
 puts "floorplan: [llength $port_buffer_insts] converter port cells ($port_buffer_cell on rx_fclk, [join $port_delay_cells { and }] on each data and frame input) in a row at y = $buffer_row_y"
 
-# Power grid
+# Build the power grid
 source flow/avg_top/pdn.tcl
 
-# Keep repair off the converter port buffers and their nets, once their supplies are joined
+# Keep repair off the port buffers
+# They are marked only once the grid has joined their supplies.
 foreach buffer $port_buffer_insts {
   $buffer setDoNotTouch 1
   foreach iterm [$buffer getITerms] {

@@ -18,6 +18,7 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Sum the area of some cells
 proc cell_area {insts} {
   set area 0.0
   foreach inst $insts {
@@ -27,43 +28,44 @@ proc cell_area {insts} {
   return $area
 }
 
+# Read the row and site grid
 set macro_halo_y 1.08
 set row_site [[lindex [$block getRows] 0] getSite]
 set row_height [$row_site getHeight]
 set site_width [$row_site getWidth]
 set core [$block getCoreArea]
 
-# Fence edges must fall on the row and site grid, or the legalizer indexes past its rows
+# Snap fence edges to the row and site grid
+# The legalizer indexes past its rows otherwise.
 proc on_grid {value origin step direction} {
   set steps [expr {double($value - $origin) / $step}]
   set steps [expr {$direction eq "up" ? int(ceil($steps)) : int(floor($steps))}]
   return [expr {$origin + $steps * $step}]
 }
 
-# Each bank's registers go in two fences along its data flow, one box each
-# The registers that face the SRAMs stand in the channel between them: the port registers
-# that drive the macros' inputs, the read register that takes their outputs, the last-write
-# register, which loads from the port data, and the write queue, which feeds the port data.
-# The A stage (operands, forward select, saturating add and result) and the point pipeline
-# ahead of it stand in whole rows under the pair, on the band's side, where the points arrive.
-# One fence of the channel's middle half and rows under and over the pair drew 84% of each
-# bank's registers into the channel, which then read 61 to 68% after the tree against its
-# limit of 55%, and the routes through it cost the add 300 ps at global route. The channel box
-# is its middle half, so that the hold buffers of the SRAM pins can stand beside the pins. A
-# third fence over the pair, for the queue, took two rows from the readout's fences in the
-# strip, whose output fence then overlapped its neighbour. The fences are inclusive, so the
-# hold and repair buffers that join no group can still be placed beside the registers that
-# they serve.
+# Fence each bank's registers along its data flow
+# The channel between the SRAMs holds the registers that face them (the port,
+# read and last-write registers and the write queue). The A stage and the
+# point pipeline ahead of it go in whole rows under the pair, on the band
+# side. One fence over the channel and rows around the pair drew 84% of each
+# bank's registers into the channel, which then read 61 to 68% after the tree
+# against its limit of 55%, and its routes cost the add 300 ps at global
+# route. A third fence over the pair, for the queue, pushed the readout's
+# fences into overlap. The channel fence is its middle half to leave room for
+# the hold buffers of the SRAM pins. The fences are inclusive so that hold and
+# repair buffers outside every group can stand beside the registers they serve.
 set bank_groups {
   channel {^(port_|read_|readout_pending|last_data|queue_|u_port_gate|u_read_gate|u_last_gate|u_queue_gate)}
   under {}
 }
-# Each bank's own logic: the combinational cells in the fan-in cones of the registers that
-# stand under the pair, back to registers, macros and ports, that no other bank's cone reaches.
-# Synthesis names these cells by number, so the register patterns above miss them, and in run
-# top-route-fifth bank 4's saturating add stood 70 um east of its bank in the strip, where its
-# last-write register drove 30 fF at 337 ps of slew to it. With its logic in each fence, the A
-# stage's worst path after placement went from -20.9 to -1.1 ps (run top-place-fourth).
+
+# Add each bank's own logic to its fence
+# This is the combinational fan-in of the registers under the pair, back to
+# registers, macros and ports, that no other bank reaches. Synthesis numbers
+# these cells, so the name patterns miss them. In run top-route-fifth bank 4's
+# saturating add stood 70 um east of its bank, where its last-write register
+# drove 30 fF at 337 ps of slew to it. With the logic fenced, the A stage's
+# worst path after placement went from -20.9 to -1.1 ps (run top-place-fourth).
 proc is_logic {inst} {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] ne "CORE"} {
@@ -71,6 +73,8 @@ proc is_logic {inst} {
   }
   return [expr {![regexp {^(SDF|DFF|DHL|DLL|ICG|TIE)} [$master getName]]}]
 }
+
+# Collect the logic in the fan-in of some pins
 proc fanin_logic {iterms} {
   set found [dict create]
   set stack [lmap iterm $iterms {$iterm getNet}]
@@ -96,6 +100,8 @@ proc fanin_logic {iterms} {
   }
   return [dict keys $found]
 }
+
+# Assign the logic that one bank alone reaches
 set logic_banks [dict create]
 dict for {b insts} $bank_cells {
   set pins {}
@@ -122,6 +128,7 @@ dict for {inst banks} $logic_banks {
   }
 }
 
+# Make the two fences of each bank
 set depth_under 0
 set gpl_fence_fixed [expr {94.0 * $dbu * $dbu}]
 dict for {b srams} $bank_srams {
@@ -135,7 +142,7 @@ dict for {b srams} $bank_srams {
   set pair_bottom [[$left getBBox] yMin]
   set pair_top [[$left getBBox] yMax]
 
-  # Sort the bank's cells by the register or gate that they belong to
+  # Sort the bank's cells by name
   set members [dict create channel {} under {}]
   foreach inst [dict get $bank_cells $b] {
     set name [string map {\\ {}} [$inst getName]]
@@ -155,7 +162,7 @@ dict for {b srams} $bank_srams {
     }
   }
 
-  # Channel box: the middle half between the SRAMs
+  # Box the middle half of the channel
   set quarter [expr {([[$right getBBox] xMin] - [[$left getBBox] xMax]) / 4}]
   set channel_box [list \
     [on_grid [expr {[[$left getBBox] xMax] + $quarter}] [$core xMin] $site_width up] \
@@ -163,10 +170,10 @@ dict for {b srams} $bank_srams {
     [on_grid [expr {[[$right getBBox] xMin] - $quarter}] [$core xMin] $site_width down] \
     [on_grid $pair_top [$core yMin] $row_height down]]
 
-  # A box of whole rows under the pair, deep enough to hold its registers at the placement
-  # density. The global placer counts 93.7 um2 of fixed cells into every fence of this
-  # floorplan, whatever its place (GPL-0017), and stops when the rest is full (GPL-0301), so
-  # the box gets that much more room.
+  # Box whole rows under the pair for its cells
+  # Add 94 um2 to the area, because the global placer counts 93.7 um2 of fixed
+  # cells into every fence of this floorplan wherever it lies (GPL-0017) and
+  # stops when the rest is full (GPL-0301).
   set area [cell_area [dict get $members under]]
   set depth [expr {($area / $place_density + $gpl_fence_fixed) / ($pair_right - $pair_left)}]
   set depth [expr {$row_height * max(1, int(ceil($depth / $row_height)))}]
@@ -175,6 +182,7 @@ dict for {b srams} $bank_srams {
   set box_under [list $pair_left [expr {$top - $depth}] $pair_right $top]
   set box_channel $channel_box
 
+  # Create the regions and groups
   set report {}
   foreach where {channel under} {
     set insts [dict get $members $where]
@@ -192,17 +200,7 @@ dict for {b srams} $bank_srams {
   puts "place: bank $b, [join $report {, }]"
 }
 
-# Readout stages along the data flow
-# The words come from the eight banks over 400 um and leave at the DMA pins in the middle of
-# the north edge. Each register stage of the collection gets a fence in the strip above the
-# SRAMs at the place where its inputs meet, so that no stage's wire spans more than about a
-# quarter of the die. The output buffer stands over the DMA pins, which run 40 um east from the
-# die's middle, with its pointers, credits and the DMA port registers: left free, they spread
-# over 250 um, from the band to the east end of the strip, and dma_ready's path to them missed
-# setup by 128 ps after placement. The request stages sit in the band between the readout's
-# control and their banks, in fences 7 um wide, the least that holds their 13 cells besides
-# the fixed area that the placer counts in: at 20 um, as first set, each kept 300 um2 of the
-# crowded band empty (run top-route-fourth's placement picture).
+# Find the band and the strip
 set lane_top 0
 set sram_bottom 1e12
 set sram_top 0
@@ -220,14 +218,24 @@ foreach inst [$block getInsts] {
   }
 }
 set halo_y [expr {round($macro_halo_y * $dbu)}]
-# Keep the top three rows of the strip free for the port buffers of the north pins, which
-# the detailed placer cannot put inside a fence that they do not belong to.
+# Leave the strip's top three rows free
+# The north pins' port buffers need them, because the detailed placer cannot
+# put a cell inside a fence that it does not belong to.
 set strip [list [on_grid [expr {$sram_top + $halo_y}] [$core yMin] $row_height up] \
   [on_grid [expr {[$core yMax] - 3 * $row_height}] [$core yMin] $row_height down]]
 set band [list [on_grid [expr {$lane_top + $halo_y}] [$core yMin] $row_height up] \
   [on_grid [expr {$sram_bottom - $halo_y - $depth_under}] [$core yMin] $row_height down]]
 set die_middle [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
 
+# Fence the readout stages along the data flow
+# Each collection stage gets a fence in the strip where its inputs meet, so
+# that no wire spans much more than a quarter of the die. The output buffer,
+# its pointers and credits and the DMA port registers sit over the DMA pins,
+# 40 um east of the die's middle. Left free, they spread over 250 um and
+# dma_ready's path missed setup by 128 ps after placement. The request stages
+# get 7 um fences in the band, the least that holds their 13 cells and the
+# fixed area that the placer counts, because 20 um fences each kept 300 um2 of
+# the crowded band empty (run top-route-fourth).
 set readout_stages [list \
   {collect_pair\[0\]\.} strip -150 12 \
   {collect_pair\[1\]\.} strip -50 12 \
@@ -238,6 +246,8 @@ set readout_stages [list \
   {(entry\[|(write|read)_select|fifo_count|outstanding|(out|last)_index|length|read_slot|active|dma_)} strip 10 60 \
   {request_side\[0\]\.} band -100 7 \
   {request_side\[1\]\.} band 100 7]
+
+# Sort the readout cells by stage
 set stage_insts [dict create]
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
@@ -251,6 +261,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Make one fence per stage
 set stage 0
 set stage_boxes {}
 foreach {pattern where offset width} $readout_stages {
@@ -258,13 +269,12 @@ foreach {pattern where offset width} $readout_stages {
     error "place: no readout cells match $pattern"
   }
   lassign [set $where] bottom top
-  # Widen a fence that cannot hold its cells at the placement density besides the fixed area
-  # that the global placer counts into every fence
+  # Widen a fence that cannot hold its cells
   set need [expr {([cell_area [dict get $stage_insts $pattern]] / $place_density + $gpl_fence_fixed) / ($top - $bottom) / $dbu}]
   set width [expr {max($width, ceil($need))}]
   set left [on_grid [expr {round(($die_middle + $offset - $width / 2.0) * $dbu)}] [$core xMin] $site_width up]
   set right [on_grid [expr {round(($die_middle + $offset + $width / 2.0) * $dbu)}] [$core xMin] $site_width down]
-  # Fences that overlap stop the legalizer (DPL-0017), so stop here instead
+  # Stop here on overlap, before the legalizer does (DPL-0017)
   foreach {name box} $stage_boxes {
     lassign $box x0 y0 x1 y1
     if {$left < $x1 && $x0 < $right && $bottom < $y1 && $y0 < $top} {
@@ -286,19 +296,20 @@ foreach {pattern where offset width} $readout_stages {
   incr stage
 }
 
-# The point pipeline in one fence
-# The sum of the eight lanes, its phase rotation and the capture registers form one
-# pipeline from the quad sums, one over each half of the lanes, to the eight banks. Left
-# free, the global placer drew them into the strip and spread each stage over 200 um:
-# u_sum's point add stood between x 113 and 308 um, and its path from quad_i[0] to
-# point_i[23] took three wires of about 110 ps each and missed setup by 49.2 ps on the
-# routed top (run top-route-eighth). The point registers, the phase stage and the capture
-# registers, with the logic of their fan-in cones, get one fence in the strip east of the
-# readout's output buffer, where the placer had put the phase stage.
-# Centre of the fence from the die's middle, and its least width, in um
+# Fence the point pipeline
+# The point registers, the phase stage and the capture registers, with their
+# fan-in logic, get one fence in the strip east of the readout's output
+# buffer, where the placer had put the phase stage. Left free, the placer drew
+# them into the strip and spread each stage over 200 um. u_sum's path from
+# quad_i[0] to point_i[23] took three wires of about 110 ps each and missed
+# setup by 49.2 ps on the routed top (run top-route-eighth).
+
+# Set the fence offset and least width in um
 set point_fence_offset 112
 set point_fence_width 28
 set point_pattern {^(u_sum\.point_|u_accum\.u_phase\.|u_accum\.capture_)}
+
+# Collect the pipeline and its fan-in
 set point_insts {}
 set point_pins {}
 foreach inst [$block getInsts] {
@@ -316,6 +327,8 @@ if {![llength $point_insts]} {
   error "place: no cells of the point pipeline"
 }
 set point_insts [lsort -unique [concat $point_insts [fanin_logic $point_pins]]]
+
+# Size and create the fence
 lassign $strip bottom top
 set offset $point_fence_offset
 set need [expr {([cell_area $point_insts] / $place_density + $gpl_fence_fixed) / ($top - $bottom) / $dbu}]
@@ -340,8 +353,9 @@ puts [format "place: point pipeline, %d cells (%.0f um2) at %.0f%% of a %.0f um 
   [llength $point_insts] [expr {$area / $dbu / $dbu}] [expr {100 * $area / (double($right - $left) * ($top - $bottom))}] \
   $width [expr {$die_middle + $offset}]]
 
-# check_placement fails with an index error on a database that holds regions, so the fences
-# are removed just before it runs. Every legalization of this stage has honoured them by then.
+# Release the fences before check_placement
+# check_placement fails with an index error on a database with regions. Every
+# legalization of this stage has honoured the fences by then.
 proc release_fences {args} {
   set block [ord::get_db_block]
   foreach region [$block getRegions] {

@@ -1,32 +1,31 @@
 # avg_top routing settings
 
-# One round of repair on the global routes
+# Repair once on the global routes
 # A second round, after routing the whole top again, took setup from -18.0 ps
-# to -46.5 ps, since the new routes moved more than the repair gained.
+# to -46.5 ps because the new routes moved more than the repair gained.
 set route_repair_rounds 1
 
-# Route in detail from up to 80 ps of setup miss on the global routes, which
-# read setup 20 to 45 ps worse than the routed top on this kit. With each
-# bank's logic in its fence, only three u_sum paths missed by more than 30 ps
-# after repair (-76.2 ps at worst, run top-place-fourth), each ending in a
-# long wire to the register's D pin at 156 ps of slew, which the ECO stage
-# buffers on the extracted routes.
+# Route in detail from -80 ps of setup
+# Global routes read setup 20 to 45 ps worse than the routed top on this kit.
+# After repair only three u_sum paths missed by more than 30 ps (-76.2 ps at
+# worst, run top-place-fourth), each ending in a long wire at 156 ps of slew,
+# which the ECO stage buffers on the extracted routes.
 set route_setup_floor -80
 
-# Keep more of M2 and M3 free for pin access
-# Two thirds of the first detailed-routing pass's markers lay on M2, where
-# the band's cells and hold buffers crowd the pins, while global routing used
-# only 30% of M3 and M4.
+# Reserve more of M2 and M3 for pin access
+# Two thirds of the first detailed route's markers lay on M2, where the band's
+# cells and hold buffers crowd the pins, while global routing used only 30% of
+# M3 and M4.
 set route_layer_adjustments {M2 0.5 M3 0.35}
 
-# Delay cells for hold repair
+# Read the hold delay cells
 source flow/avg_top/hold.tcl
 
 # Route on 14 threads
 set_thread_count 14
 
-# Worst paths on the global routes when the stage stops short of detailed
-# routing, so that the miss can be read without routing again
+# Report timing if the stage stops short
+# The report lets the miss be read without routing again.
 proc route_gr_report {command op} {
   if {![string match "*timing too far from met*" $command]} {
     return
