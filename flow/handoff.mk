@@ -106,7 +106,7 @@ handoff-check-fail: $(HANDOFF_OUT)/avg_top/avg_top_slow.lib
 
 # Write the lane table
 # The table for the integration notes is taken from the last make checks run.
-HANDOFF_LANE_TABLE_RUN ?= top-route-eleventh
+HANDOFF_LANE_TABLE_RUN ?= release-1.2
 .PHONY: handoff-lane-table
 handoff-lane-table:
 	@mkdir -p $(HANDOFF_OUT)

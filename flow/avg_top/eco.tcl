@@ -18,16 +18,23 @@ set eco_cap_margin 10
 # top-route-sixth). The route stage had left no marker there.
 set eco_clear_ndr 1
 
-# Pull late core_clk port registers toward the mean
+# Pull late core_clk registers toward the mean
 # Sign-off holds core_clk port registers within 44.4 ps of the mean register
 # arrival at each corner. In run top-route-eleventh the readout's dma_slot
 # registers came out 56.5 ps late at SS, behind two balance delay buffers,
-# because two routed nets above them were 25 ps slower than estimated. The
-# functional pass removes such buffers, nearest the register first, while the
-# cone below is all port registers later than the goal and none of them would
-# end up more than the goal early.
+# because two routed nets above them were 25 ps slower than estimated. In
+# run release-1.2 the scheduler's slot_count registers also stood 56.1 ps
+# late, on leaves shared with other late registers. The functional pass
+# removes balance buffers, nearest the register first, while every register
+# below one is later than the goal and none would end up more than the goal
+# early.
 set port_skew_goal 20.0
 set eco_always_edit 1
+
+# Count the banks' result registers 40 ps early
+# The clock stage aims them 40 ps late for the setup of their saturating add.
+set late_aimed_registers {\.u_bank\.result_(data|address)\[}
+set late_aim 40.0
 set port_inputs {pp_* dma_ready}
 set port_outputs {dma_data* dma_valid dma_last dma_slot*}
 
@@ -86,21 +93,34 @@ proc clock_cone {buffer} {
   return $sinks
 }
 
-# Remove delay buffers above late port registers
+# Remove delay buffers above late registers
 proc balance_port_registers {} {
   set block [ord::get_db_block]
   sta::worst_slack_cmd max
   set mean [mean_clock_arrival core_clk ss]
   set arrivals [dict create]
-  dict for {name pin} [port_registers] {
-    set arrival [core_arrival [[$block findInst $name] findITerm CLK]]
-    if {$arrival ne ""} {
-      dict set arrivals $name [expr {$arrival - $mean}]
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
     }
+    set arrival [core_arrival $iterm]
+    if {$arrival eq ""} {
+      continue
+    }
+    set name [[$iterm getInst] getName]
+    set offset [expr {$arrival - $mean}]
+    if {[regexp $::late_aimed_registers [string map {\\ {}} $name]]} {
+      set offset [expr {$offset - $::late_aim}]
+    }
+    dict set arrivals $name $offset
   }
-  set offsets [dict values $arrivals]
-  puts [format "eco: %d core_clk port registers from %+.1f to %+.1f ps of the registers' mean %.1f ps at SS" \
-    [llength $offsets] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean]
+  set ports [port_registers]
+  set offsets [lmap name [dict keys $ports] {
+    expr {[dict exists $arrivals $name] ? [dict get $arrivals $name] : [continue]}
+  }]
+  puts [format "eco: %d core_clk port registers from %+.1f to %+.1f ps of the registers' mean %.1f ps at SS, %d registers in all" \
+    [llength $offsets] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean [dict size $arrivals]]
 
   # Walk up from each late register
   set removed {}
@@ -158,7 +178,7 @@ proc balance_port_registers {} {
       set iterm $input
     }
   }
-  puts "eco: [llength $removed] clock delay buffers taken out for the port registers[expr {[llength $removed] ? ": [join $removed {, }]" : ""}]"
+  puts "eco: [llength $removed] clock delay buffers taken out above late registers[expr {[llength $removed] ? ": [join $removed {, }]" : ""}]"
 
   # Reload the parasitics as the pass began
   # The estimator stops on the removed nets otherwise (EST-0104).
@@ -167,6 +187,11 @@ proc balance_port_registers {} {
     foreach corner $::corners {
       read_spef -corner $corner $::out/$::eco_from.spef
     }
+
+    # Repair setup and hold on the new arrivals
+    # The pass chose its repairs on the routed figures, before this step.
+    set ::repair_setup 1
+    set ::repair_hold 1
   }
 }
 
