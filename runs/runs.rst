@@ -459,3 +459,33 @@ without macros, as OpenROAD reports it after the stage.
      - 0 (router)
      - not read
      - `Top ECO trial <top-eco-trial.rst>`_
+   * - release-1.2
+     - avg_lane
+     - from an empty folder to GDS, equal to release-1.0; SIGNOFF PASS, also with --release
+     - +1.5 (sign-off)
+     - 0 (sign-off)
+     - +11.8 (sign-off)
+     - 0
+     - 0 (router), DRC passed
+     - 3,484 (sign-off)
+     - `Release 1.2 <release-1.2.rst>`_
+   * - release-1.2, first ECO
+     - avg_top
+     - from an empty folder to GDS; SIGNOFF FAIL (core_clk port skew 56.1 ps)
+     - +7.8 (flow's extraction)
+     - 0
+     - +3.5 (flow's extraction)
+     - 0
+     - 0 (router)
+     - not read
+     - `Release 1.2 <release-1.2.rst>`_
+   * - release-1.2
+     - avg_top
+     - ECO clock step widened to every late register; SIGNOFF PASS, also with --release
+     - +0.5 (sign-off, output setup; +7.8 register to register)
+     - 0 (sign-off)
+     - +3.5 (sign-off)
+     - 0
+     - 0 (router), DRC passed
+     - 7,596 (sign-off)
+     - `Release 1.2 <release-1.2.rst>`_
