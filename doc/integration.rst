@@ -10,10 +10,11 @@ connect, time and test it. The ports and their behaviour are specified in
 *Taaffeite-AVG interface*, and the reasons for the sizes below in
 *Taaffeite-AVG plan*.
 
-Both levels are signed off. The figures below come from release 1.1 (run
-top-route-eleventh in the project's runs table, whose lane is that of run
-release-1.0), in which the lane and the top gave SIGNOFF PASS, also under
-the release bars. The open items are listed at the end.
+Both levels are signed off. The figures below come from release 1.2 (run
+release-1.2 in the project's runs table), which built both levels from an
+empty build folder. The lane and the top gave SIGNOFF PASS, also under the
+release bars. The lane's layout and views are identical to those of run
+release-1.0. The open items are listed at the end.
 
 Hand-off views
 --------------
@@ -51,7 +52,7 @@ Each timing model is written in an openroad session of its own with only its
 corner's Liberty loaded, because a session with several corners gives the
 fast model the slow clock-to-output. The models are written from a copy of
 the functional SDC in which no clock port has a driving cell. A driving cell
-on a clock port is counted into every arc of the model (about 23 ps on the
+on a clock port is counted into every arc of the model (about 21 ps on the
 top's ``core_clk`` arcs), while on your die the pin is driven by your own
 tree.
 
@@ -182,16 +183,18 @@ converter lanes are timed at the pins against their own forwarded clock.
 
 Every input is timed with a BUFx4 driver and every output with a 5 fF load.
 The pulse programmer and the DMA engine are balanced to the mean
-``core_clk`` arrival over all of the block's ``core_clk`` registers, lanes
-included, which is 382.6 ps at SS in run top-route-eleventh, counted from
-the ``core_clk`` pin with no driving cell; the block's 174 ``core_clk`` port
-registers lie within 41.9 ps of it (44.4 ps allowed). Their registers' clock
-must therefore arrive 382.6 ps after the edge at the block's ``core_clk``
-pin. The AHB-Lite master is balanced in the same way to the mean ``hclk``
-arrival, 465.9 ps at SS, and the 81 ``hclk`` port registers lie within
-8.4 ps of it. ``avg_top_insertion.txt`` gives the mean arrival over the top's
-own registers as the clock stage saw it (359.5 ps at SS), and the lane's
-own file gives the lane's (125.2 ps).
+``core_clk`` arrival over the top's own ``core_clk`` registers, which is
+376.1 ps at SS in run release-1.2 as sign-off measures it. That figure
+counts from the clock source through the BUFx4 driving cell that the
+constraints put on every input, about 21 ps at SS. The block's 174
+``core_clk`` port registers lie within 16.6 ps of it (44.4 ps allowed).
+Counted from the ``core_clk`` pin with no driving cell, as the timing
+models count, the same mean is 354.9 ps (``avg_top_insertion.txt``), so
+the registers behind your pulse programmer and DMA engine must be clocked
+about 355 ps after the edge at the block's ``core_clk`` pin. The AHB-Lite
+master is balanced in the same way to the mean ``hclk`` arrival, 461.0 ps
+at SS with the driving cell, and the 81 ``hclk`` port registers lie within
+8.2 ps of it. The lane's own file gives the lane's mean (125.2 ps).
 
 Timing models
 ~~~~~~~~~~~~~
@@ -213,9 +216,9 @@ covers the model's interpolation over the load on its outputs. The check
 judges the nominal arcs and shows the derated ones. ``make
 handoff-check-fail`` writes the SS model again with the driving cell left on
 every clock port and must see the check fail. The figures below are from
-run top-route-eleventh.
+run release-1.2.
 
-.. list-table:: Top model against the top's own timing at SS (run top-route-eleventh, ps)
+.. list-table:: Top model against the top's own timing at SS (run release-1.2, ps)
    :header-rows: 1
 
    * - Group
@@ -226,64 +229,64 @@ run top-route-eleventh.
      - Margin to keep
    * - Pulse programmer
      - Setup
-     - -134.8
-     - -134.8
-     - -107.6
-     - 27.3
+     - -129.3
+     - -129.3
+     - -101.5
+     - 27.8
    * - Pulse programmer
      - Hold
-     - 199.0
-     - 199.0
-     - 225.1
-     - 26.1
+     - 202.6
+     - 202.6
+     - 228.4
+     - 25.8
    * - ``dma_ready``
      - Setup
-     - 59.2
-     - 59.2
-     - 96.6
-     - 37.4
+     - 61.7
+     - 61.7
+     - 97.5
+     - 35.8
    * - ``dma_ready``
      - Hold
-     - 235.3
-     - 235.3
-     - 260.6
+     - 219.6
+     - 219.6
+     - 245.1
      - 25.4
    * - DMA outputs
      - Clock to output, late
-     - 756.0
-     - 755.7
-     - 793.5
+     - 760.3
+     - 759.9
+     - 797.9
      - 0.3
    * - DMA outputs
      - Clock to output, early (hold)
-     - 478.4
-     - 499.2
-     - 454.5
-     - 19.7
+     - 470.2
+     - 491.2
+     - 446.7
+     - 19.9
    * - AHB-Lite inputs
      - Setup
-     - 0.3
-     - 0.3
-     - 33.3
+     - 10.1
+     - 10.1
+     - 43.2
      - 33.1
    * - AHB-Lite inputs
      - Hold
-     - 317.4
-     - 317.4
-     - 347.4
-     - 30.0
+     - 306.9
+     - 306.9
+     - 336.4
+     - 29.5
    * - AHB-Lite outputs
      - Clock to output, late
-     - 838.3
-     - 837.3
-     - 879.1
-     - 1.0
+     - 851.7
+     - 850.6
+     - 893.2
+     - 1.1
    * - AHB-Lite outputs
      - Clock to output, early (hold)
-     - 702.5
-     - 731.1
-     - 667.4
-     - 27.2
+     - 706.3
+     - 735.4
+     - 670.9
+     - 27.7
    * - Converter lane, each of eight
      - Setup
      - 187.7
@@ -314,14 +317,14 @@ setup arc of 7.8 ps and a hold arc of 32.0 ps). The budget of `Ports and
 budgets`_, data valid from 280 ps before to 280 ps after each edge, still
 covers it, with 54.2 ps of capture setup slack at SS (`Lane table`_).
 
-At FF, where hold is signed off, all 24 judged arcs again lie within 0.6 ps
-of the top's nominal timing, and the margins are smaller: 15.7 ps of hold on
-the pulse programmer, 15.2 ps on ``dma_ready``, 17.6 ps on the AHB-Lite
-inputs, 4.2 ps on the converter lanes, and 9.2 ps and 12.3 ps of output hold
+At FF, where hold is signed off, all 24 judged arcs again lie within 0.9 ps
+of the top's nominal timing, and the margins are smaller: 15.1 ps of hold on
+the pulse programmer, 15.1 ps on ``dma_ready``, 17.3 ps on the AHB-Lite
+inputs, 4.2 ps on the converter lanes, and 9.3 ps and 12.3 ps of output hold
 on the DMA and AHB-Lite outputs.
 
 With the driving cell left on the clock ports, the SS check fails on all 24
-arcs. The ``core_clk`` and ``hclk`` arcs move by 18.0 to 47.6 ps, and the
+arcs. The ``core_clk`` and ``hclk`` arcs move by 18.0 to 48.1 ps, and the
 ``rx_fclk`` arcs by 5.7 to 6.4 ps.
 
 Clocks
@@ -338,10 +341,10 @@ Clocks
    * - ``core_clk``
      - 888.9 ps
      - North edge, centre
-     - 382.6 ps mean over its registers; 462.4 ps at most over
+     - 376.1 ps mean over its registers; 452.2 ps at most over
        23,528 sinks, flat with derates
-     - Port skew 41.9 ps (44.4 ps allowed); flat spread 129.5 ps against
-       100 ps (open)
+     - Port skew 16.6 ps (44.4 ps allowed); flat skew 73.7 ps (100 ps
+       allowed)
    * - ``rx_fclk[k]``
      - 888.9 ps, any phase
      - South edge, below lane k
@@ -350,16 +353,19 @@ Clocks
    * - ``hclk``
      - 2.5 ns
      - East edge
-     - 465.9 ps mean over its registers
-     - Port skew 8.4 ps (125 ps allowed)
+     - 461.0 ps mean over its registers
+     - Port skew 8.2 ps (125 ps allowed)
    * - ``scan_clk``
      - 10 ns, shift only
      - West edge
-     - 470.9 ps mean over the 10,774 top registers in shift mode
-     - Port skew 51.9 ps (500 ps allowed)
+     - 473.2 ps mean over the 10,774 top registers in shift mode
+     - Port skew 45.7 ps (500 ps allowed)
 
-Every figure is from run top-route-eleventh at SS. Clock slew is at most 42.5 ps
-at TT on the top's register clock pins, against 60 ps.
+Every figure is from run release-1.2 at SS. The flat skew is taken on each
+sink's arrival midway between early and late, as sign-off takes port skew.
+The latest late arrival comes 127.6 ps after the earliest early one. Clock
+slew is at most 44.0 ps at TT on the top's register clock pins, against
+60 ps.
 
 The four functional clocks are asynchronous to each other. Each
 ``rx_fclk[k]`` shares the reference of ``core_clk`` but has an unknown
@@ -404,19 +410,19 @@ drops add.
    * - Top, pins to lane and SRAM pins
      - 2%
      - 12.6 mV
-     - 1.01% on ``VSS``, 1.14% on ``VDD``, lanes included
+     - 0.96% on ``VSS``, 1.09% on ``VDD``, lanes included
    * - Your grid, to the block's pins
      - none left
      -
      -
 
 Sign-off solves the drop at TT (0.7 V) with the sustained workload's power,
-so the measured figures are shares of 0.7 V, the lane's from run
-release-1.0 and the top's from run top-route-eleventh. The drop map of each
-net is in those runs' records.
+so the measured figures are shares of 0.7 V. Both come from run
+release-1.2, whose lane repeats that of run release-1.0. The drop map of
+each of the top's nets is in the record of run release-1.2.
 
 In the sustained workload the block draws 234.0 mW at TT (run
-top-route-eleventh). The eight lanes take 117.8 mW (14.73 mW each, from the
+release-1.2). The eight lanes take 117.8 mW (14.73 mW each, from the
 lane's own sign-off), the top's cells and the SRAMs' Liberty power 76.2 mW, and a
 further 2.5 mW is assumed for each of the sixteen SRAMs (40 mW). The SRAM
 figures are estimates, not measurements.
@@ -443,7 +449,7 @@ included, and one or two lockup latches, placed wherever the chain passes
 from one clock tree to another. The flops are SDFH cells with only an
 inverted output, so every chain inverts each bit once per flop. Every chain
 shifted intact through the routed netlists of both levels in run
-top-route-eleventh.
+release-1.2.
 
 To enter scan mode, you stop your functional traffic, set ``scan_mode`` to
 1 while ``scan_en`` is 0, and then start ``scan_clk``. You shift with
@@ -505,9 +511,9 @@ data-to-clock arrival late and early (the lane's skew, limited to 40 ps by
 the specification), the skew of ``rx_fclk`` across them and the range of
 ``rx_fclk`` insertion to them. The table is generated by ``make
 handoff-lane-table`` from the lane table check of ``make checks`` on run
-top-route-eleventh. Every row meets the lane targets.
+release-1.2. Every row meets the lane targets.
 
-.. Generated by flow/handoff/lane_table.py from build/checks/lane_table.csv, run top-route-eleventh
+.. Generated by flow/handoff/lane_table.py from build/checks/lane_table.csv, run release-1.2
 
 .. list-table::
    :header-rows: 1
@@ -652,11 +658,10 @@ top-route-eleventh. Every row meets the lane targets.
 Open items
 ----------
 
-* The flat ``core_clk`` spread at the registers is 129.5 ps, against 100 ps.
-  Of it, 40 ps is the useful skew of the banks' result registers.
-* The ``core_clk`` port skew passes with 2.5 ps to spare at SS (41.9 ps
-  against 44.4 ps): the port registers as a whole arrive about 12 ps after
-  the mean of all ``core_clk`` registers.
+* The top's output setup has only 0.5 ps to spare at SS, on ``dma_data[32]``
+  against the 445 ps budget of the DMA outputs.
+* The ``core_clk`` port skew passes with 27.8 ps to spare at SS (16.6 ps
+  against 44.4 ps). It is 21.2 ps at TT and 24.4 ps at FF.
 * The lanes' ``scan_out`` is timed in the lane's model from ``rx_fclk``, so
   the eight links from a lane's chain end to the next top register have no
   shift-mode launch at the top. Their functional timing bounds them to one

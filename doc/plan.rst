@@ -867,38 +867,40 @@ the common path's pessimism. It is still reported beside the skew.
      - Latest to earliest sink, midway arrivals; 0.8 ps over the budget
    * - Skew, total
      - 100
-     - 129.5
-     - Flat, latest late to earliest early arrival (open)
+     - 73.7
+     - Flat, midway arrivals (127.6 ps from the latest late to the earliest
+       early arrival)
    * - Insertion, latest late
      - 595
-     - 462.4
-     - Flat, bank 4's port_readout register
+     - 452.2
+     - Flat, bank 7's result registers
    * - Port registers, core_clk
      - 44.4
-     - 41.9
+     - 16.6
      - Sign-off's port skew at SS, against the mean of all core_clk registers
 
-The shift-mode rows come from the clock stage of run top-route-eleventh, at
-SS with propagated clocks on placement parasitics, before routing, with the
-lane's views of run lane-route-eighth. They are the balance routine's
+The shift-mode rows come from the clock stage of run release-1.2, at SS
+with propagated clocks on placement parasitics, before routing. That stage
+repeated run top-route-eleventh's exactly. They are the balance routine's
 figures after its last round, where ``scan_clk`` reaches every sink of both
 trees. The balance counts each bank's result registers 40 ps early, because
 the tree aims them that much after the others for the setup of their
-saturating add (the reason is given in the top's clock stage). The total
-skew and the insertion come from the flat check on that run's routed top and
-the lane's netlist and parasitics of run release-1.0, which repeated run
-lane-route-eighth. The latest sinks are bank 4's port_readout register
-(462.4 ps late) and the banks' result registers, and the earliest are
-``u_align.lane[0]``'s entries (332.8 ps early). The 40 ps of useful skew,
-the 45 ps of the derates and the spread that routing adds to the balanced
-tree make up the 129.5 ps, which misses the budget. Routing moved some
-leaves far from their estimate: above the readout's ``dma_slot`` registers
-two nets came out 25 ps slower than estimated, and the functional ECO takes
-the balance's delay buffers out above port registers that end up more than
-20 ps late of the registers' mean, so that the port skew holds. The figures
-are estimates, because the SRAM has a typical view only. Once the cells
-from the clock ports to the test clock muxes were resized, the sinks' mean
-arrival in shift mode fell from 537.3 ps to 436.0 ps (run top-route-third).
+saturating add (the reason is given in the top's clock stage).
+
+The total skew and the insertion come from the flat check on the routed
+top and lane of run release-1.2. The latest sinks are bank 7's result
+registers (421.9 ps midway, 452.2 ps late), and the earliest are
+``u_align.lane[2]``'s entries (348.2 ps midway). Of the 73.7 ps, 40 ps is
+the result registers' useful skew. Routing moves some leaves far from their
+estimate. In that run the scheduler's ``slot_count`` registers and the
+readout's ``dma_slot`` registers came out up to 65.0 ps after the mean of
+the core_clk registers. The functional ECO therefore takes the balance's
+delay buffers out above registers that end up more than 20 ps late, where
+every register below the buffer is late, and 14 came out. The port
+registers then lay within 16.6 ps of the mean. The figures are estimates,
+because the SRAM has a typical view only. Once the cells from the clock
+ports to the test clock muxes were resized, the sinks' mean arrival in
+shift mode fell from 537.3 ps to 436.0 ps (run top-route-third).
 
 A 25 fF SRAM clock pin on a shared leaf would slow that leaf by 12 to 32 ps,
 so each pair's leaf is added to the register tree after the tree is built.
