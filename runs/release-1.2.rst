@@ -141,7 +141,9 @@ build/signoff/avg_top.release) ran side by side::
     SIGNOFF PASS avg_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The ``--release`` run ended with the same line, its lock and record items
-included. Among the items::
+included. A third run, ``--record -j 8`` into its own output folder, also
+gave SIGNOFF PASS (29 passed, record not applicable) and wrote the top's
+rows of runs/signoff.csv from this run. Among the items::
 
     pass setup/func/SS: 0.007794 ns (at least 0), u_align.flush_reg/QN to u_align.window[1]_reg/D
     pass output_setup/func/SS: 0.000466 ns (at least 0), u_accum.u_readout.dma_data[32]_reg/QN to dma_data[32]
