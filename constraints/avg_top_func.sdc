@@ -102,17 +102,12 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 # Bound the lane resets
 # Each lane's rst_n clears the lane's rx reset synchronizer, so the lane views carry a recovery arc against
 # rx_fclk. Bound it to one period, as inside the lane, and drop removal because the release is synchronized.
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_fclk*]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_fclk*]
-
-# Bound the lanes' chain outputs
-# Each lane's chain ends on a register that rx_fclk clocks in functional use, and the lane views time
-# scan_out, their only output against rx_fclk, from it. The pin reaches only the next register of the chain
-# on the top, through its scan input, which the low scan_en deselects in this mode. Bound the crossing to
-# one period, as the other crossings, and drop hold, which the flow otherwise mended with 6 to 9 buffers a
-# link. A false path left these scan inputs without any bound in this mode.
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks rx_fclk*] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks rx_fclk*] -to [get_clocks core_clk]
+# The exception runs through the lanes' rst_n pins only, so that in flat timing the crossings inside each
+# lane keep the lane's own exceptions. Each lane's chain starts and ends on core_clk registers, so no other
+# top path runs between core_clk and rx_fclk.
+set lane_resets [get_pins -of_objects [get_cells -filter "ref_name == avg_lane" *] -filter "name == rst_n"]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -through $lane_resets -to [get_clocks rx_fclk*]
+set_false_path -hold -from [get_clocks core_clk] -through $lane_resets -to [get_clocks rx_fclk*]
 
 # Bound the stitched chain outputs
 # scan_out carries no function while scan_en is low, so it gets no budget here. Bound each output to one

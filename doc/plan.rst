@@ -545,7 +545,10 @@ Scan uses the SDFH flops of the PDK, swapped in and stitched by the flow's own
 script. Each lane has one chain, and top chain k runs from ``scan_in[k]``
 through lane k to ``scan_out[k]``. A lockup latch is placed wherever a chain
 passes from one clock tree to another, at the lane boundary and between a
-lane's rx and core sides. No chain ends on the first stage of a synchronizer.
+lane's rx and core sides. The lane's chain starts and ends on ``core_clk``
+registers, with its ``rx_fclk`` registers between two lockup latches, so that
+the lane's ``scan_out`` leaves on the clock of the top register that takes it.
+No chain ends on the first stage of a synchronizer.
 Once the top's clock tree is built, each stretch of its chains between lockup
 latches is ordered again leaf by leaf, so that neighbouring flops in a chain
 share a clock buffer and shift-mode hold needs few buffers.

@@ -216,6 +216,30 @@ for {set k 0} {$k < $chains} {incr k} {
   }
   set groups [lsort -real -decreasing -index 0 $groups]
 
+  # End a chain without a block on the tree it starts on
+  # The first tree's flops are split in two along the chain's path, and the
+  # half nearer the end closes the chain, so that the scan output leaves on
+  # the clock that times the scan input. The lane's scan_out then leaves on
+  # core_clk, which also clocks the register that takes it at the top, and
+  # the rx_fclk flops lie between two lockup latches.
+  if {$block_inst eq "" && [llength $groups] > 1 && [llength [lindex $groups 0 2]] > 1} {
+    lassign [lindex $groups 0] rank root members
+    set members [serpentine $members $start_point $end_point]
+    set half [expr {[llength $members] / 2}]
+    set parts {}
+    foreach part [list [lrange $members 0 [expr {$half - 1}]] [lrange $members $half end]] {
+      set sum_x 0
+      set sum_y 0
+      foreach flop $part {
+        lassign [centre $flop] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      lappend parts [list $rank $root $part [list [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]]]
+    }
+    set groups [concat [list [lindex $parts 0]] [lrange $groups 1 end] [list [lindex $parts 1]]]
+  }
+
   # Order the elements and mark tree changes
   set order {}
   set point $start_point

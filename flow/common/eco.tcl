@@ -30,8 +30,6 @@ if {$eco_mode eq "shift"} {
 }
 source flow/common/load.tcl
 source flow/common/report.tcl
-set clock_tree_built 1
-read_sdc [lindex $sdc_files 0]
 set block [ord::get_db_block]
 
 # Read the level settings
@@ -62,6 +60,15 @@ estimate_parasitics -placement
 foreach corner $corners {
   read_spef -corner $corner $out/$eco_from.spef
 }
+
+# Read the SDC on the routed parasitics
+# Its port budgets take as reference the register nearest the mean clock
+# arrival, chosen when it is read. Read before the parasitics, the choice was
+# made on unloaded wires, and the output budgets differed from sign-off's by
+# several ps (dma_data[32] at SS: flow 7.8 ps or more, sign-off 0.5 ps, run
+# release-1.2).
+set clock_tree_built 1
+read_sdc [lindex $sdc_files 0]
 
 # Hold or free the scan controls
 # Setup, slew and capacitance are judged with the scan controls held low, as

@@ -8,8 +8,6 @@ if {[info exists ::env(FLOW_FINAL_FROM)]} {
 set input_db $::env(FLOW_OUT)/$input_from.odb
 source flow/common/load.tcl
 source flow/common/report.tcl
-set clock_tree_built 1
-read_sdc [lindex $sdc_files 0]
 
 # Fill every free site, blocked ones too
 # The placement blockages are removed first. A site left empty under one
@@ -108,6 +106,12 @@ unset parasitics
 foreach corner $corners {
   read_spef -corner $corner $out/6_final.spef
 }
+
+# Read the SDC on the extracted parasitics
+# Its port budgets take as reference the register nearest the mean clock
+# arrival, chosen when it is read, as sign-off chooses it.
+set clock_tree_built 1
+read_sdc [lindex $sdc_files 0]
 stage_report 6_final
 foreach scene {ss ff} {
   report_clock_skew -scenes $scene >> $out/6_final.rpt
