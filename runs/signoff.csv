@@ -3,19 +3,19 @@ avg_lane,bench_points_per_kcycle,1000
 avg_lane,bench_readout_words_per_kcycle,1000
 avg_lane,bench_shot_stream_end_ns,6092
 avg_lane,bench_shot_stream_start_ns,2397
-avg_lane,cell_area_um2,3484.46
+avg_lane,cell_area_um2,3481.82
 avg_lane,core_area_um2,5974.18
 avg_lane,die_area_um2,6370.1
-avg_lane,excepted_endpoints,53
+avg_lane,excepted_endpoints,55
 avg_lane,exceptions,8
-avg_lane,hold_slack_ns,0.011848
+avg_lane,hold_slack_ns,0.012597
 avg_lane,max_delays_ns,0.8889
 avg_lane,period_ns,0.8889
-avg_lane,power_mw,14.7259
-avg_lane,setup_slack_ns,0.001516
+avg_lane,power_mw,14.7203
+avg_lane,setup_slack_ns,0.006349
 avg_lane,synth_cells,24691
-avg_lane,timed_endpoints,9308
-avg_lane,wire_length_um,99840.1
+avg_lane,timed_endpoints,9310
+avg_lane,wire_length_um,99966
 avg_top,bench_points_per_kcycle,1000
 avg_top,bench_readout_words_per_kcycle,1000
 avg_top,bench_shot_stream_end_ns,6092
