@@ -102,12 +102,12 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 # Bound the lane resets
 # Each lane's rst_n clears the lane's rx reset synchronizer, so the lane views carry a recovery arc against
 # rx_fclk. Bound it to one period, as inside the lane, and drop removal because the release is synchronized.
-# The exception runs through the lanes' rst_n pins only, so that in flat timing the crossings inside each
-# lane keep the lane's own exceptions. Each lane's chain starts and ends on core_clk registers, so no other
-# top path runs between core_clk and rx_fclk.
+# The exception ends at the lanes' rst_n pins, where the views put that check, so that in flat timing the
+# crossings inside each lane keep the lane's own exceptions. Each lane's chain starts and ends on core_clk
+# registers, so no other top path runs between core_clk and rx_fclk.
 set lane_resets [get_pins -of_objects [get_cells -filter "ref_name == avg_lane" *] -filter "name == rst_n"]
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -through $lane_resets -to [get_clocks rx_fclk*]
-set_false_path -hold -from [get_clocks core_clk] -through $lane_resets -to [get_clocks rx_fclk*]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to $lane_resets
+set_false_path -hold -from [get_clocks core_clk] -to $lane_resets
 
 # Bound the stitched chain outputs
 # scan_out carries no function while scan_en is low, so it gets no budget here. Bound each output to one
