@@ -14,7 +14,10 @@ Both levels are signed off. The figures below come from release 1.2 (run
 release-1.2 in the project's runs table), which built both levels from an
 empty build folder. The lane and the top gave SIGNOFF PASS, also under the
 release bars. The lane's layout and views are identical to those of run
-release-1.0. The open items are listed at the end.
+release-1.0. The open items are listed at the end. These notes describe
+release 1.2; the changes after it (the lane's chain ending on
+``core_clk``, the top's lane reset exception) are built in run
+release-1.3, which is not yet signed off at the top.
 
 Hand-off views
 --------------
@@ -665,5 +668,7 @@ Open items
 * The lanes' ``scan_out`` is timed in the lane's model from ``rx_fclk``, so
   the eight links from a lane's chain end to the next top register have no
   shift-mode launch at the top. Their functional timing bounds them to one
-  period.
+  period. In the design after release 1.2 the lane's chain ends on a
+  ``core_clk`` register (run release-1.3), but no hand-off views have been
+  written from it yet.
 * The timing models carry no on-chip variation (`Timing models`_).

@@ -1,5 +1,5 @@
-Release 1.3 (run in progress)
-=============================
+Release 1.3 (not finished)
+==========================
 
 This run builds both levels again from an empty build folder, after three
 changes to release 1.2 (commit 71efec3):
@@ -120,6 +120,18 @@ at SS before it)::
     eco: routed, ff setup 174.4 ps (TNS 0.0), hold 1.1 ps (TNS 0.0)
     eco: routed, 5 slew and 0 capacitance violations
     eco: cells added 5, resized 6, moved 0, removed 8
+    eco: incremental detailed route done in 1483 s, 0 DRC markers
+    eco: after ECO, ss setup -0.0 ps (TNS -0.0), hold 2.5 ps (TNS 0.0)
+    eco: after ECO, ff setup 174.4 ps (TNS 0.0), hold 1.1 ps (TNS 0.0)
+    eco_swap: round 1, setup -1.0 ps at SS on 13 paths under 5 ps, 73 cells swapped
+    eco_swap: after 73 swaps, setup 6.0 ps at SS and 174.4 ps at FF, hold 2.5 ps at SS and 1.1 ps at FF
+    eco: nothing under the margins (setup 0 ps, hold 0 ps), 5_eco_swap.odb copied through to 5_eco.odb (shift pass)
+    report: 6_final worst setup slack 6.0 ps, TNS 0.0 ps, 45065 cells, SLVT 5.3%   313 s
+
+``make top-final`` took 194 minutes in all. Hold at FF is only 1.1 ps, the
+ECO's hold margin being 0.
+
+.. image:: release-1.3/avg_top_final.png
 
 Flat timing with and without the lane's exceptions
 --------------------------------------------------
@@ -151,3 +163,107 @@ top with propagated clocks and no tree, where it read -100.1 ns of setup
 and -89.8 ns of hold, so its failure there need not come from the missing
 exceptions (the run with the exceptions was not made on that data). The
 case has not yet run on the final data.
+
+Top sign-off
+------------
+
+``signoff run signoff/avg_top.toml -j 8`` (output in build/signoff/avg_top)
+read the SDC of commit 71efec3 and failed the exceptions check::
+
+    FAIL  exceptions   2 of 3 items passed, 577 s
+            fail paths: 2 of 14 exceptions match no path in any mode: set_max_delay at constraints/avg_top_func.sdc:109, set_false_path at constraints/avg_top_func.sdc:110
+
+Those are the lane reset exception, written ``-through`` the lanes'
+``rst_n`` pins. In the top's own timing the lanes are macros, and their
+views put the recovery check of ``rst_n`` against ``rx_fclk`` at that very
+pin, so the pin ends the path and is not passed through. The paths were
+timed as ordinary ``core_clk`` to ``rx_fclk`` paths instead, and met.
+Commit 0101ae8 ends the exception at those pins (``-to``); in flat timing,
+where the pins are a module's, it matches nothing and the lane's own
+exceptions cover the lanes' reset synchronizers. While that run went on,
+``signoff run --only exceptions,sdc,constrained,slack,crossings,clocks``
+on the same top with the new SDC (output in build/signoff/avg_top.sdcfix)
+passed all six::
+
+    pass exceptions:paths | 0 of 14 exceptions match no path in any mode
+    pass slack:setup/func/SS | 0.006018 ns (at least 0), u_align.lane[4].read_pointer[1]_reg/QN to u_align.lane[4].stage[0][43]_reg/D
+    pass slack:output_setup/func/SS | 0.039347 ns (at least 0), u_accum.u_readout.dma_slot[1]_reg/QN to dma_slot[1]
+    pass slack:hold/func/FF | 0.001135 ns (at least 0), u_align.lane[0].entry[0].word[4]_reg/QN to u_align.lane[1].entry[7].word[6]_reg/SI
+    pass clocks:port_skew/func/SS/core_clk | 0.022445 ns (at most 0.044445), u_accum.u_readout.dma_slot[0]_reg/CLK at 0.4105, mean 0.3881; 0 of 174 port registers over
+    pass clocks:port_skew/func/SS/hclk | 0.008306 ns (at most 0.125), u_ahb.request_reg/CLK at 0.4674, mean 0.4591; 0 of 81 port registers over
+    pass clocks:port_skew/shift/SS/scan_clk | 0.043437 ns (at most 0.5), u_accum.bank[4].u_bank.port_readout_reg/CLK at 0.5189, mean 0.4755; 0 of 10774 port registers over
+    pass clocks:slew/func/TT | 44.015 ps (at most 60), u_align.lane[0].entry[4].word[15]_reg/CLK; 0 of 10778 pins over
+    SIGNOFF PARTIAL avg_top (not signed off): 6 passed
+
+The SDC file was edited while the whole run went on, after its timing,
+exception and constraint checks had reported; its later checks (power,
+ir, gatesim, drc, mutants and the rest) judge no exceptions, though they
+may have read the edited file. Its verdict:
+
+::
+
+    PASS  lvs          7 of 7 items passed, 860 s
+    PASS  ir           2 of 2 items passed, 1304 s
+    PASS  gatesim      24 of 24 items passed, 1360 s
+    PASS  mutants      2 of 2 items passed, 2180 s
+    PASS  drc          3 of 3 items passed, 3102 s
+    FAIL  record       17 of 19 items passed, 0 s
+            fail excepted_endpoints: 180, recorded as 212 (within 0.02)
+            fail exceptions: 14, recorded as 16 (within 0.02)
+    SIGNOFF FAIL avg_top (not signed off): 28 passed; failed: exceptions, record; not applicable: frozen, antenna, rebuilt, faults
+
+The record fails because the top's rows of runs/signoff.csv are still
+those of release 1.2, whose constraints had two more exceptions (the chain
+outputs' pair) and covered 32 more endpoints. No ``--record`` run was
+made, since this top is not to be released as built. Among the passing
+items: mutants 30 of 30 (1 equivalent) and 19 of 20 control, power 234 mW
+at TT, drop 1.149% on VSS and 1.029% on VDD.
+
+The output setup now has 39.3 ps at SS, on ``dma_slot[1]``. The flow's
+final database, with its SDC read after the SPEF as the final stage now
+does, read 38.5 ps on that port, 40.6 ps on ``dma_data[18]`` (sign-off
+41.5 ps) and 48.3 ps on ``dma_data[31]`` (sign-off 49.2 ps); the flow
+takes ``u_accum.bank[1].u_bank.a_point_q[14]_reg`` as its reference
+register and sign-off ``u_accum.bank[6].u_bank.queue_data[7]_reg``. The
+drop maps are drawn by scripts/drop_map.py from sign-off's
+ir/NET.voltage.csv (worst drop in each square, blue none to red the
+worst): 8.04 mV (1.15%) on VSS and 7.21 mV (1.03%) on VDD at their worst
+node.
+
+.. image:: release-1.3/drop_top_VSS.png
+
+.. image:: release-1.3/drop_top_VDD.png
+
+Project checks
+--------------
+
+``make checks`` ran on the sign-off data while the SDC was edited, so its
+flat timing was run again after the edit as ``make checks-flat-timing
+CHECKS_DIR=build/checks_flat2``, which gave the same figures::
+
+    flat_timing: pass func SS setup: WNS 6.0 ps, TNS 0.0 ps
+    flat_timing: pass func SS hold: WNS 2.5 ps, TNS 0.0 ps
+    flat_timing: pass func FF hold: WNS 1.1 ps, TNS 0.0 ps
+    flat_timing: pass shift FF hold: WNS 1.1 ps, TNS 0.0 ps
+    flat_timing: 16 passed, 0 failed
+    clock_insertion: pass insertion at most 458.9 ps (limit 595) over 23528 sinks
+    clock_insertion: pass skew 71.6 ps, 360.0 to 431.6 ps midway between early and late (limit 100)
+    lane_table: 36 passed, 0 failed
+
+The lane table's capture setup is at least 53.5 ps at SS, its hold at
+least 312.4 ps and its spread at most 1.9 ps. The scan shift check was
+still simulating the top's chains when this record was written, and the
+reset, SLVT, layout and density checks had not started; they are not
+counted here.
+
+``make checks-fail`` on the final data, with commit 0101ae8's SDC, passed
+20 of 20::
+
+    checks_fail: pass flat_exceptions refused it: flat_timing: FAIL func SS hold: WNS -253.3 ps, TNS -22166.7 ps
+    checks_fail: 20 passed, 0 failed
+
+The pending row for the check failures is therefore removed.
+
+The top's layout was built with commit 71efec3's SDC. With commit
+0101ae8's, the stage hashes rebuild the top from its floorplan; that
+rebuild has not run, so this top is not yet a release.

@@ -489,3 +489,23 @@ without macros, as OpenROAD reports it after the stage.
      - 0 (router), DRC passed
      - 7,596 (sign-off)
      - `Release 1.2 <release-1.2.rst>`_
+   * - release-1.3
+     - avg_lane
+     - from an empty folder to GDS, chain ending on core_clk; SIGNOFF PASS, also with --release
+     - +6.3 (sign-off)
+     - 0 (sign-off)
+     - +12.6 (sign-off)
+     - 0
+     - 0 (router), DRC passed
+     - 3,482 (sign-off)
+     - `Release 1.3 <release-1.3.rst>`_
+   * - release-1.3
+     - avg_top
+     - from an empty folder to GDS with commit 71efec3's SDC; SIGNOFF FAIL (exceptions: the lane reset exception matched no path), its timing and clock checks passing with commit 0101ae8's SDC
+     - +6.0 (sign-off)
+     - 0 (sign-off)
+     - +1.1 (sign-off)
+     - 0
+     - 0 (router)
+     - not read
+     - `Release 1.3 <release-1.3.rst>`_

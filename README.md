@@ -10,20 +10,23 @@ a hardened lane partition (`avg_lane`) under a top level (`avg_top`).
 
 ![Routed top level of release 1.2](runs/release-1.2/avg_top_final.png)
 
-**Status: release 1.2. Both levels are signed off, and every project check
-passes.** Both levels were built to GDS, ECO included, from an empty build
-folder in a clean clone (run release-1.2). The top's first ECO left the
-core_clk port skew at 56.1 ps against 44.4 ps. A wider clock step in the
-ECO (commit 48d07bf) mended it in the same build folder, where the stage
-hashes rebuilt only the top's ECO and final stages. Both levels then gave
-SIGNOFF PASS, also under the release bars (`--release`), and all 8 of the
-project's checks pass. One case of the checks' own failure demonstration
-(`make checks-fail`) misses, and stands in signoff/pending.
+**Status: release 1.2 (tag `release-1.2`) is the signed-off release.**
+Both of its levels gave SIGNOFF PASS, also under the release bars, and all
+8 of the project's checks passed (run release-1.2). Main holds three
+changes made since, listed under "After release 1.2", and their build, run
+release-1.3, is not finished: its lane gives SIGNOFF PASS, also under
+`--release`, and its top was built to GDS,
+ECO included, but has not been signed off: its sign-off run failed the
+exceptions check on the lane reset exception, which matched no path.
+Commit 0101ae8 mends that exception, and with it the timing, clock,
+exception and constraint checks pass on the same top (a `--only` run);
+the top has not been built again with it, nor signed off whole.
 
 ## Targets and results
 
-Every figure comes from run release-1.2, the release run of release 1.2,
-unless the last column names another run.
+The table is that of release 1.2. Every figure comes from run release-1.2,
+the release run of release 1.2, unless the last column names another run.
+Run release-1.3's figures are under "After release 1.2".
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -103,17 +106,60 @@ handoff-check` and `make handoff-check-fail` ran on the result
 built in release 1.0's folder, and release 1.0 (tag `release-1.0`) failed
 the top's setup by 26.4 ps.
 
+## After release 1.2
+
+Commit 71efec3 makes three changes, each at the cause of an open item of
+release 1.2:
+
+- The lane's scan chain starts and ends on `core_clk` registers, with its
+  `rx_fclk` registers between two lockup latches. The lane's view then
+  times `scan_out` from `core_clk`, so the link from each lane's chain end
+  to the next top register has a launch in shift mode too.
+- The top's functional constraints lose their clock-level exceptions
+  between `rx_fclk*` and `core_clk`: the chain outputs need none, and the
+  lane reset exception ends at the lanes' `rst_n` pins (commit 0101ae8;
+  71efec3 ran it through them, which matched no path). In flat
+  timing the clock-level form also covered the crossings inside the lanes,
+  which made the flat_exceptions case of `make checks-fail` pass where it
+  must fail.
+- The ECO and final stages read the SDC after the routed parasitics, so
+  that the port budgets take the reference register that sign-off takes.
+  Read before them, the flow read `dma_data[32]`'s output setup 7.3 ps
+  better than sign-off.
+
+Run release-1.3 builds both levels with them from an empty build folder
+(runs/release-1.3.rst). The machine of this run is about twice as slow as
+that of run release-1.2 on every stage.
+
+| Figure | Measured | Where |
+|---|---|---|
+| Lane sign-off | SIGNOFF PASS, 28 passed, under `--release` too; setup +6.3 ps at SS, hold +12.6 ps at FF, 14.72 mW, utilization 58.9%, drop 0.30% | release-1.3 |
+| Lane chain | 1,839 flops, 2 lockup latches, ends on `lane_i[7]_reg` (`core_clk`); the view's only `rx_fclk` pins are `rx_data`, `rx_frame` and `rst_n` | release-1.3 |
+| Flat hold on the routed top before its ECO | +2.5 ps at SS with the lane's exceptions, -245.4 ps without them (lane 4's FIFO write pointer synchronizer) | release-1.3, flat check run by hand on the route stage's data |
+| Top, routed | setup -44.4 ps at SS (the register file's read multiplexer), hold +1.1 ps at FF, 0 router markers after 6,235 s | release-1.3, flow |
+| Top after the ECO | 8 clock balance buffers out, 73 cells swapped; 45,065 cells, SLVT 5.3%; setup +6.0 ps at SS, hold +1.1 ps at FF | release-1.3, flow |
+| Top timing, sign-off | setup +6.0 ps at SS (`u_align.lane[4].stage[0][43]`), output setup +39.3 ps at SS (`dma_slot[1]`; the flow read 38.5 ps), hold +2.5 ps at SS and +1.1 ps at FF | release-1.3 |
+| Top clocks, sign-off | port skew 22.4 ps core_clk and 8.3 ps hclk at SS, 43.4 ps scan_clk; clock slew 44.0 ps at TT | release-1.3 |
+| Top sign-off, whole | SIGNOFF FAIL: exceptions (the lane reset exception at lines 109 and 110 matched no path) and record (the top's rows of runs/signoff.csv are still release 1.2's); 28 passed, DRC and LVS among them | release-1.3 |
+| Check failures (`make checks-fail`) | 20 of 20 on the final data: the flat_exceptions case fails as it must (hold -253.3 ps at SS without the lane's exceptions); signoff/pending is empty | release-1.3 |
+| Flat timing, clock, lane table | flat 16 of 16 (setup +6.0 ps at SS, hold +2.5 ps at SS and +1.1 ps at FF); core_clk insertion at most 458.9 ps, skew 71.6 ps; lane table 36 of 36 (capture setup at least 53.5 ps, hold at least 312.4 ps, spread at most 1.9 ps); the scan, reset, SLVT, layout and density checks had not finished when this was written | release-1.3, `make checks` (flat timing run again after the SDC edit) |
+| Top sign-off with commit 0101ae8's SDC | exceptions, sdc, constrained, slack, crossings and clocks pass (SIGNOFF PARTIAL, 6 checks run) | release-1.3 |
+
 ## Open items
 
-- **`make checks-fail`: 19 of 20 cases.** The flat_exceptions case times
-  the flat top with the lane's crossing exceptions taken out and must see
-  hold fail, but it passed (hold +16.7 ps at SS). The top's functional
-  constraints carry clock-level exceptions between `rx_fclk*` and
-  `core_clk` for the lanes' `scan_out` paths, and those also cover the
-  lanes' internal crossings in the flat run. The case therefore no longer
-  shows that the flat check reads the lane's exceptions.
-- The top's output setup on `dma_data[32]` has only 0.5 ps to spare at SS
-  in sign-off, where the flow's own extraction read no path under 7.8 ps.
+- **Run release-1.3's top is not signed off.** Its layout was built with
+  commit 71efec3's constraints, whose lane reset exception matched no path
+  (sign-off's exceptions check failed). Commit 0101ae8 mends it, and the
+  checks that read the constraints pass on that layout, but the stage
+  hashes now rebuild the top from its floorplan, which has not run, and no
+  whole sign-off has run with the mended constraints. The record rows of
+  runs/signoff.csv for the top are still those of release 1.2. The
+  hand-off views and the integration notes' figures are of release 1.2.
+- The flow's output budgets now follow sign-off's within 0.9 ps: in run
+  release-1.3 the flow's final database read `dma_slot[1]` at 38.5 ps and
+  sign-off at 39.3 ps (run release-1.2: 7.8 ps or more against 0.5 ps).
+  The two still choose different reference registers, since the flow
+  chooses on its own extraction.
 - The flat core_clk skew of 73.7 ps includes the 40 ps by which the
   tree aims the banks' result registers late. That useful skew buys their
   saturating add its setup, so the skew budget has about 60 ps left for the
@@ -127,17 +173,17 @@ the top's setup by 26.4 ps.
 - The ECO's clock step reads the routed clock only once. It cannot mend a
   register whose leaf is shared with registers that are not late, and it
   never raises early registers.
-- The lanes' `scan_out` reaches the next top register through a lane view
-  that times it from `rx_fclk`, so those eight links have no shift-mode
-  launch at the top. The lane's chain should end on a `core_clk` register.
 - The ECO stage's full route, for an incremental route that leaves
   markers, has not yet run on any database.
 - The top's balanced tree spreads its sinks over 25.8 ps in shift mode
   before routing, 0.8 ps over the plan's budget of 25 ps (run
   release-1.2, as in run top-route-eleventh).
-- The `make signoff` target itself was not run in this release. Its
-  stages and its sign-off and check commands were run one by one, as the
-  Release 1.2 section says.
+- The `make signoff` target itself has not been run. In release 1.2 and
+  run release-1.3 its stages and its sign-off and check commands were run
+  one by one.
+- scripts/scan_stitch.tcl computes a group's centre in two places with the
+  same six lines. Folding them into one procedure changes the placement
+  stage's hash and rebuilds both levels, so it waits for the next build.
 
 ## Using it
 
