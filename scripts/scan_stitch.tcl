@@ -42,6 +42,18 @@ proc centre {object} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Mean of the centres of a list of flops, in database units
+proc centroid {flops} {
+  set sum_x 0
+  set sum_y 0
+  foreach flop $flops {
+    lassign [centre $flop] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]]
+}
+
 # Order flops in serpentine bands of four rows
 # The bands run toward the chain's next point, starting from the side nearest
 # where the chain arrives.
@@ -198,14 +210,7 @@ for {set k 0} {$k < $chains} {incr k} {
   set groups {}
   foreach root [dict keys $trees] {
     set members [dict get $trees $root]
-    set sum_x 0
-    set sum_y 0
-    foreach flop $members {
-      lassign [centre $flop] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
-    set middle [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+    set middle [centroid $members]
     set root_net [$block findNet $root]
     if {$start_root ne ""} {
       set rank [expr {$root eq $start_root ? 1 : 0}]
@@ -228,14 +233,7 @@ for {set k 0} {$k < $chains} {incr k} {
     set half [expr {[llength $members] / 2}]
     set parts {}
     foreach part [list [lrange $members 0 [expr {$half - 1}]] [lrange $members $half end]] {
-      set sum_x 0
-      set sum_y 0
-      foreach flop $part {
-        lassign [centre $flop] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-      }
-      lappend parts [list $rank $root $part [list [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]]]
+      lappend parts [list $rank $root $part [centroid $part]]
     }
     set groups [concat [list [lindex $parts 0]] [lrange $groups 1 end] [list [lindex $parts 1]]]
   }
