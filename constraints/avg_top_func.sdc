@@ -84,8 +84,10 @@ for {set lane 0} {$lane < 8} {incr lane} {
 }
 
 # Bound the core reset
-# core_rst_n is asynchronous and clears only the two reset synchronizer stages. Bound it to one core_clk
-# period so that both stages clear in the same cycle, and drop removal because the release is synchronized.
+# core_rst_n is asynchronous. It clears the two reset synchronizer stages, and through the last stage's clear
+# arc it asserts the core, AHB link and lane resets at once. Bound it to one core_clk period so that both
+# stages clear and every reset is asserted in the same cycle, and drop removal and hold because the release
+# is synchronized.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
@@ -100,14 +102,15 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 
 # Bound the lane resets
-# Each lane's rst_n clears the lane's rx reset synchronizer, so the lane views carry a recovery arc against
-# rx_fclk. Bound it to one period, as inside the lane, and drop removal because the release is synchronized.
-# The exception ends at the lanes' rst_n pins, where the views put that check, so that in flat timing the
-# crossings inside each lane keep the lane's own exceptions. Each lane's chain starts and ends on core_clk
-# registers, so no other top path runs between core_clk and rx_fclk.
-set lane_resets [get_pins -of_objects [get_cells -filter "ref_name == avg_lane" *] -filter "name == rst_n"]
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to $lane_resets
-set_false_path -hold -from [get_clocks core_clk] -to $lane_resets
+# Each lane's rst_n comes from the lane's reset flop and the core reset synchronizer, and it clears the lane's
+# rx reset synchronizer, so the lane views carry a recovery arc against rx_fclk at that pin. Bound the paths
+# from those flops to rx_fclk to one period, as inside the lane, and drop removal because the release is
+# synchronized. The exception names rx_fclk as its capture clock, so the core_clk setup and hold checks at the
+# same pins stay timed, and in flat timing it covers only the rx reset synchronizers. Each lane's chain starts
+# and ends on core_clk registers, so no other top path runs between core_clk and rx_fclk.
+set lane_reset_sources [get_cells {lane_rst_n*_reg u_core_reset_sync.u_sync}]
+set_max_delay $core_period -ignore_clock_latency -from $lane_reset_sources -to [get_clocks rx_fclk*]
+set_false_path -hold -from $lane_reset_sources -to [get_clocks rx_fclk*]
 
 # Bound the stitched chain outputs
 # scan_out carries no function while scan_en is low, so it gets no budget here. Bound each output to one

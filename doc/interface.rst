@@ -355,6 +355,8 @@ Conflicts and special cases
      - Accepted. Its first point is the next stream point, with no gap.
    * - Trigger to a full or reading slot
      - Rejected and counted. The record is unchanged.
+   * - Trigger to a slot at the edge that transfers its last word
+     - Accepted. The slot is empty from that edge.
    * - Trigger before ``STREAM_READY``
      - Rejected and counted.
    * - Back-to-back shots into one slot (same-address hazard, N of 4 or more)
@@ -378,10 +380,12 @@ Conflicts and special cases
      - ERROR response if the core domain had not acknowledged it yet, and
        OKAY if it had. All core registers then hold their reset values.
    * - ``hresetn`` asserted during a transfer
-     - The transfer is not answered. A write whose data phase had begun one
-       ``hclk`` cycle or more before ``hresetn`` was sampled low lands whole,
-       with its own address and data. One cut in its first data-phase cycle
-       is dropped. No other value is ever written. A transfer started after
+     - The transfer is not answered. A write is dropped if ``hresetn`` is
+       first sampled low at or before the edge that passes it to the core
+       domain, and lands whole, with its own address and data, if it is first
+       sampled low at a later edge. That edge ends the write's first
+       data-phase cycle, or its second or third when the write waits for the
+       handshake of the transfer before it. No other value is ever written. A transfer started after
        ``hresetn`` is released is held in wait states until the crossing is
        idle and is then served.
    * - Lane FIFO start
@@ -389,7 +393,8 @@ Conflicts and special cases
        it sees four entries, then reads one word every cycle.
    * - Lane FIFO underflow (converter clock stopped)
      - Sets ``STATUS.UNDERFLOW`` of the lane, drops ``lane_valid``, and the
-       top loses alignment. Only ``core_rst_n`` clears it.
+       top loses alignment. Only ``core_rst_n`` clears it. Until then the
+       lane delivers no word, even if its clock restarts.
    * - Lane FIFO overflow
      - Sets ``STATUS.OVERFLOW`` of the lane. The word is dropped.
 
@@ -405,14 +410,16 @@ Resets
    * - ``core_rst_n``
      - The core domain, the lanes' core side and, through a synchronizer in
        each lane, the lanes' rx side. All slots empty, counters 0, lanes
-       disarmed.
+       disarmed and ``dma_valid`` 0 from the first edge that samples
+       ``core_rst_n`` low.
      - The core domain leaves reset 20 cycles after the first edge that
        samples ``core_rst_n`` high (two synchronizer stages and a tail of 18
-       cycles). Until then ``dma_valid`` is 0 and triggers are ignored and
-       not counted. An AHB transfer whose request reaches the core domain
-       before it has left reset gets ERROR. Counted from the first edge that
-       samples ``core_rst_n`` high, a transfer that starts within 9 cycles
-       gets ERROR and one that starts 20 cycles or more after is served.
+       cycles). Until then ``dma_valid`` stays 0 and triggers are ignored and
+       not counted. A trigger sampled at the release edge or later is
+       counted. An AHB transfer whose request reaches the core domain before
+       it has left reset gets ERROR. Counted from the first edge that samples
+       ``core_rst_n`` high, a transfer that starts within 9 cycles gets ERROR
+       and one that starts 20 cycles or more after is served.
    * - ``hresetn``
      - The AHB side only. Core registers keep their values. ``hrdata`` is 0
        from reset until the data phase of the first read.
@@ -428,12 +435,14 @@ AHB-Lite
 --------
 
 Only 32-bit transfers (``hsize`` = 2) to word-aligned addresses are served.
-Any other size gets an ERROR response. ``hburst``, ``hprot`` and
-``hmastlock`` are ignored. IDLE and BUSY transfers get an OKAY response with
-no wait state. Every NONSEQ or SEQ transfer to a register waits for the core
-domain, 5 to 7 ``hclk`` cycles, or up to 10 when a handshake left over
-from before ``hresetn`` must end first. An ERROR response takes the usual two
-cycles.
+``hburst``, ``hprot`` and ``hmastlock`` are ignored. IDLE and BUSY transfers
+get an OKAY response with no wait state. A transfer of another size, or to an
+unaligned address, gets an ERROR response at once. Every other NONSEQ or SEQ
+transfer is held in 5 to 7 wait states (6 to 8 for a lane register) while it
+waits for the core domain, or up to 10 (11 for a lane register) when a
+handshake left over from before ``hresetn`` must end first. An unmapped
+address or a write to a read-only register gets its ERROR after that wait. An
+ERROR response takes the usual two cycles.
 
 Registers
 ---------
@@ -456,14 +465,16 @@ Registers
      - RW
      - 0
      - bit 0 ``NCO_SYNC``: write 1 to reload every lane's NCO on one frame.
-       Reads 1 until the lanes are armed.
+       Reads 1 until the lanes are armed. Writing 0 has no effect.
    * - 0x008
      - ``STATUS``
      - RO
      - 0
      - bit 0 ``STREAM_READY``, bit 1 ``ALIGN_LOST`` (sticky), bit 2
        ``STREAM_LOST`` (sticky), bits 23:16 slot states (slot s at bits
-       2s+17:2s+16)
+       2s+17:2s+16). Only ``core_rst_n`` clears ``ALIGN_LOST`` and
+       ``STREAM_LOST``. A record is good if ``STREAM_LOST`` still reads 0
+       once its slot is reading.
    * - 0x00C
      - ``ALIGN_DELAY``
      - RW
@@ -483,7 +494,8 @@ Registers
      - ``ALIGN_RETRIES``
      - RO
      - 0
-     - Alignment attempts abandoned, wraps at 2^32
+     - Alignment attempts abandoned, wraps at 2^32. A loss of alignment is
+       not counted.
    * - 0x040 + 16s
      - ``SLOT_LENGTH[s]``
      - RW
@@ -499,7 +511,8 @@ Registers
      - ``SLOT_STATE[s]``
      - RO
      - 0
-     - bits 1:0 state, bits 31:16 shots accepted in the record
+     - bits 1:0 state, bits 31:16 shots accepted in the record (0 while the
+       slot is empty)
    * - 0x400 + 64k + 4r
      - lane k register r
      - per lane
@@ -507,7 +520,8 @@ Registers
      - see below
 
 Every other address gets an ERROR response, and so does a write to a
-read-only register.
+read-only register. Bits that no field names read 0, and writes to them are
+ignored.
 
 ``NCO_SYNC`` waits for the next frame that the aligned stream delivers and
 then arms all eight lanes in one cycle. Each lane reloads on the frame after
@@ -539,18 +553,21 @@ Lane registers
      - ``CONTROL``
      - RW
      - 0
-     - bit 0 ``ARM``: write 1 to arm the reload, reads 1 while armed
+     - bit 0 ``ARM``: write 1 to arm the reload, reads 1 while armed.
+       Writing 0 has no effect.
    * - 3
      - ``STATUS``
      - RO
      - 0
      - bit 0 ``UNDERFLOW`` (sticky), bit 1 ``OVERFLOW`` (sticky), bit 2
-       ``RUNNING``
+       ``RUNNING``: the FIFO has started and delivers a word every cycle (0
+       before it starts and after an underflow)
    * - 4 to 8 (4 to 3+LANE_TAPS)
      - ``COEF[j]``
      - RW
      - 0
      - bits 15:0, signed coefficient c_j
 
-At the top, an address of lane register r beyond the last coefficient gets an
-ERROR response.
+A write applies from one lane sample on, which may be any sample within the
+AHB transfer. At the top, an address of lane register r beyond the last
+coefficient gets an ERROR response.

@@ -68,6 +68,7 @@ module avg_top
   logic                 core_reset;
   logic                 link_reset;
   logic [LANES-1:0]     lane_rst_n;
+  logic [LANES-1:0]     lane_reset_n;
 
   avg_reset_sync u_core_reset_sync (
     .clk(core_clock),
@@ -90,10 +91,18 @@ module avg_top
   // The core domain and the lanes leave reset at the same edge, 20 cycles
   // after core_rst_n is first sampled high. The AHB crossing leaves reset
   // with the synchronizer so that its alive flag crosses before the tail ends.
+  // The synchronizer's output also asserts each reset directly, because the
+  // registered copies alone would act one edge after core_rst_n is sampled low.
+  logic core_reset_held;
+  logic link_reset_held;
+
   always_ff @(posedge core_clock) begin
-    core_reset <= !core_release;
-    link_reset <= !core_sync_rst_n;
+    core_reset_held <= !core_release;
+    link_reset_held <= !core_sync_rst_n;
   end
+
+  assign core_reset = core_reset_held || !core_sync_rst_n;
+  assign link_reset = link_reset_held || !core_sync_rst_n;
 
   // lanes
   logic [LANES-1:0][LANE_BITS-1:0] lane_i;
@@ -112,12 +121,14 @@ module avg_top
       lane_rst_n[k] <= core_release;
     end
 
+    assign lane_reset_n[k] = lane_rst_n[k] && core_sync_rst_n;
+
     avg_lane u_lane (
       .rx_fclk(rx_fclk[k]),
       .rx_data(rx_data[SAMPLE_BITS*k +: SAMPLE_BITS]),
       .rx_frame(rx_frame[k]),
       .core_clk(core_clock),
-      .rst_n(lane_rst_n[k]),
+      .rst_n(lane_reset_n[k]),
       .cfg_sel(cfg_sel[k]),
       .cfg_write(cfg_write),
       .cfg_addr(cfg_addr),

@@ -59,8 +59,8 @@ reason = "read data and error, held from before the acknowledge rises until the 
 # Lane resets into the lanes' rx domains
 [[crossing]]
 scheme = "other"
-from = ["lane_rst_n*"]
-reason = "each lane's rst_n clears that lane's own rx reset synchronizer, which the lane's sign-off checks as a reset crossing"
+from = ["lane_rst_n*", "u_core_reset_sync.u_sync"]
+reason = "each lane's rst_n, the AND of the lane's reset flop and the core reset synchronizer, clears that lane's own rx reset synchronizer, which the lane's sign-off checks as a reset crossing"
 
 # Scan chains
 [[inserted]]

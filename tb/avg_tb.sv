@@ -208,9 +208,9 @@ module avg_tb;
   longint release_edge;
   bit     reset_flush;
 
-  task automatic core_reset_assert();
+  task automatic core_reset_assert(input real fraction = 0.3);
     @(posedge core_clk);
-    #(period_ns * 0.3);
+    #(period_ns * fraction);
     core_rst_n = 1'b0;
     quiet_from = cycle + 2;
     quiet_until = 64'h7FFF_FFFF_FFFF_FFFF;
@@ -228,13 +228,32 @@ module avg_tb;
   endtask
 
   // Pulse core_rst_n, releasing it at a chosen offset from the frame
-  task automatic core_reset_pulse(input int low_cycles, input int release_phase);
-    core_reset_assert();
+  task automatic core_reset_pulse(input int low_cycles, input int release_phase, input real fraction = 0.3);
+    core_reset_assert(fraction);
     repeat (low_cycles) @(posedge core_clk);
     while (int'(cycle % FRAME) != release_phase) @(posedge core_clk);
     core_reset_release();
     while (cycle <= release_edge + 24) @(posedge core_clk);
   endtask
+
+  // The edge that first samples core_rst_n low may still move a word, and no
+  // later edge may until the core domain has left reset.
+  bit     reset_sampled;
+  longint reset_sampled_edge;
+
+  always @(posedge core_clk) begin
+    if (judging) begin
+      if (!core_rst_n && !reset_sampled) begin
+        reset_sampled = 1'b1;
+        reset_sampled_edge = cycle;
+      end else if (core_rst_n && reset_sampled && cycle > quiet_until) begin
+        reset_sampled = 1'b0;
+      end
+      if (reset_sampled && cycle > reset_sampled_edge && dma_valid && dma_ready) begin
+        fail($sformatf("dma word transferred after the edge at cycle %0d sampled core_rst_n low", reset_sampled_edge));
+      end
+    end
+  end
 
   task automatic power_on(input longint release_cycle);
     core_rst_n = 1'b0;
@@ -1410,26 +1429,32 @@ module avg_tb;
     check_transfers_around_reset(asserted, release_edge + 20);
   endtask
 
-  // Core reset while dma_valid and dma_ready are both high in the middle of a record
-  task automatic reset_during_transfer();
+  // Wait for the stream, then fire one shot into a slot of this length and capture its record
+  task automatic start_record(input logic [1:0] slot, input int length);
     logic        response;
     logic [31:0] seen;
     int          waited;
-    $display("%s: a 256-word record read with dma_ready high", test_name);
     waited = 0;
     do begin
       ahb_single(1'b0, ADDRESS_STATUS, 0, response, seen);
       waited++;
     end while ((response || !seen[0]) && waited < 200);
-    ahb_expect(1'b1, 12'h050, 32'd256, 1'b0, 0);
+    ahb_expect(1'b1, 12'(12'h040 + 16 * slot), 32'(length), 1'b0, 0);
     sink_mode = SINK_CAPTURE;
     capture_done = 1'b0;
     @(negedge core_clk);
     pp_trigger = 1'b1;
     pp_step = 2'd0;
-    pp_slot = 2'd1;
+    pp_slot = slot;
     @(negedge core_clk);
     trigger_idle();
+  endtask
+
+  // Core reset while dma_valid and dma_ready are both high in the middle of a record
+  task automatic reset_during_transfer();
+    int waited;
+    $display("%s: a 256-word record read with dma_ready high", test_name);
+    start_record(2'd1, 256);
 
     waited = 0;
     while (!(record_open && record_word >= 100) && waited < 2000) begin
@@ -1586,6 +1611,9 @@ module avg_tb;
         ahb_expect(1'b0, 12'h048, accepted << 16 | 32'd1, 1'b0, 32'hFFFF0003);
       end
     end
+
+    // Reset at random phases with dma_ready high
+    reset_stream();
 
     // Start again from a clean reset
     core_reset_pulse(6, 40);
@@ -1837,6 +1865,61 @@ module avg_tb;
     run_script();
   endtask
 
+  // Core resets at random points of a cycle while records stream with dma_ready high
+  localparam int STREAM_RESETS = 6;
+  localparam int STREAM_LENGTH = 400;
+
+  task automatic reset_stream();
+    logic [1:0] slot;
+    int         waited;
+    $display("%s: core resets at random points of a cycle while records stream", test_name);
+    dma_mode = DMA_HIGH;
+
+    for (int round = 0; round < STREAM_RESETS; round++) begin
+      int  words;
+      real lead;
+      slot = 2'($urandom);
+      words = 45 + int'($urandom % 11);
+      lead = 0.05 + 0.9 * real'($urandom % 1000) / 1000.0;
+      start_record(slot, STREAM_LENGTH);
+      waited = 0;
+      while (!(record_open && record_word >= words) && waited < 2000) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      if (waited >= 2000) begin
+        fail($sformatf("record on slot %0d did not reach word %0d", slot, words));
+        return;
+      end
+
+      // Treat any word between the reset and the next record as stale
+      $display("%s: reset %0d with %0d words of slot %0d read, core_rst_n falls %0d ps before an edge", test_name,
+               round, record_word, slot, int'(lead * period_ns * 1000.0));
+      sink_mode = SINK_CHECK;
+      core_reset_pulse(4 + int'($urandom % 8), int'($urandom % FRAME), 1.0 - lead);
+      $display("%s: reset %0d sampled at cycle %0d, released for cycle %0d", test_name, round, reset_sampled_edge,
+               release_edge);
+    end
+
+    // Read one whole record after the last reset
+    slot = 2'($urandom);
+    start_record(slot, STREAM_LENGTH);
+    waited = 0;
+    while (!capture_done && waited < 4000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    sink_mode = SINK_CHECK;
+    if (!capture_done) begin
+      fail($sformatf("no record on slot %0d within 4000 cycles after the last reset", slot));
+    end else if (capture_length != STREAM_LENGTH || capture_slot != slot) begin
+      fail($sformatf("record after the last reset: %0d words on slot %0d, expected %0d on slot %0d", capture_length,
+                     capture_slot, STREAM_LENGTH, slot));
+    end else begin
+      $display("%s: %0d words of slot %0d read after the last reset", test_name, capture_length, capture_slot);
+    end
+  endtask
+
   task automatic test_align_retry();
     // Lane 6 starts after the others have taken frame 512
     rx_enable_request[6] = 1'b0;
@@ -1985,6 +2068,8 @@ module avg_tb;
     ahb_read_seen = 1'b0;
     ahb_reset_edges = 0;
     release_edge = 0;
+    reset_sampled = 1'b0;
+    reset_sampled_edge = 0;
     quiet_from = 0;
     quiet_until = 64'h7FFF_FFFF_FFFF_FFFF;
     rx_enable_request = 8'hFF;
