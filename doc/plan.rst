@@ -452,17 +452,15 @@ the bus side has been reset. After ``hresetn`` is released, the AHB side holds
 a new transfer in wait states until request and acknowledge are both low, and
 then serves it.
 
-The core side drives an alive flag, which is set when the core domain leaves
-reset and cleared at once when ``core_rst_n`` asserts. The AHB side reads it
+The core side drives an alive flag, which is set when the core reset
+synchronizer releases, before the core domain leaves reset, and cleared at the
+first ``core_clk`` edge that samples ``core_rst_n`` low. The AHB side reads it
 through a two-flop synchronizer. While it reads low, the AHB side holds the
 request low, answers a transfer to a core register with ERROR, and answers
-ERROR to a transfer that was waiting for its acknowledge. Note that the flag
-takes two ``hclk`` edges to cross, so a transfer in the first two ``hclk``
-cycles after the core domain leaves reset can still get ERROR. The core side
-leaves its own reset in a drain state. A request that is still high then is
-acknowledged without being performed, and the core side serves nothing until
-the request has fallen, so a transfer from before a core reset is never
-performed after it.
+ERROR to a transfer that was waiting for its acknowledge. The crossing's core
+side leaves reset with the synchronizer, in a drain state, and holds the flag
+low until the request has fallen. It acknowledges nothing in that state, so a
+transfer from before a core reset is never performed after it.
 
 Resets
 ------
@@ -495,10 +493,13 @@ The table gives what each reset does when it is asserted alone.
      - None. The first transfer after release is served.
 
 The core and rx reset synchronizers assert asynchronously and release
-synchronously. ``hresetn`` is released synchronously to ``hclk``, as AMBA
-requires, so the AHB side uses it directly as a synchronous reset, timed like
-its other inputs. Every other flop has a synchronous reset, because the scan
-flops of the PDK have no asynchronous reset.
+synchronously. The core synchronizer's output asserts the resets of the core
+domain, the crossing and each lane directly, so they all act at the first
+``core_clk`` edge that samples ``core_rst_n`` low. ``hresetn`` is released
+synchronously to ``hclk``, as AMBA requires, so the AHB side uses it directly
+as a synchronous reset, timed like its other inputs. Every other flop has a
+synchronous reset, because the scan flops of the PDK have no asynchronous
+reset.
 
 The last stage of a lane's rx reset synchronizer is both the rx reset and the
 FIFO's ready flag. The flag therefore falls at once when the core reset
@@ -1321,7 +1322,7 @@ RTL freeze
 The RTL was frozen at commit a98b841. From then on an RTL change needs a
 reason from a report, a review or a failing test, and the commit message
 names it. Tests, the model's cases, constraints and the flow may still
-change. Three RTL changes have been made since the freeze:
+change. Four RTL changes have been made since the freeze:
 
 .. list-table::
    :header-rows: 1
@@ -1343,3 +1344,8 @@ change. Three RTL changes have been made since the freeze:
        slot-selection paths (`Cell counts`_)
      - Setup report of run top-route-seventh, where both stood on the top's
        worst setup paths
+   * - The core reset synchronizer's output asserts the core, crossing and
+       lane resets directly, beside their registered copies
+     - The testbench run core_reset, in which ``dma_valid`` stayed high for
+       one edge after the first edge that sampled ``core_rst_n`` low, so one
+       more word was transferred in reset
