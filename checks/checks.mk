@@ -75,7 +75,7 @@ checks-flat-timing: $(CHECKS_DATA)
 # Measure core_clk insertion and skew
 checks-clock: $(CHECKS_DATA)
 	@$(CHECKS_FLAT_ENV) checks/run_sta.sh clock_insertion \
-	  "mode,corner,sinks,flops,macros,insertion_max_ps,insertion_min_early_ps,skew_ps,late_to_early_ps,mean_ps" func:SS
+	  "mode,corner,sinks,flops,macros,insertion_max_ps,insertion_min_early_ps,skew_ps,late_to_early_ps,mean_ps,nominal_skew_ps" func:SS
 
 # Tabulate every lane's capture timing
 checks-lane-table: $(CHECKS_DATA)

@@ -58,7 +58,7 @@ expect_failure flat_exceptions "^flat_timing: FAIL func SS hold: WNS -" \
 # Time a lane without its clock tree
 expect_failure clock_insertion "^clock_insertion: FAIL insertion at most" \
   "${lane_env[@]}" checks/run_sta.sh clock_insertion header func:SS
-expect_failure clock_skew "^clock_insertion: FAIL skew [0-9.]+ ps" \
+expect_failure clock_skew "^clock_insertion: FAIL skew [0-9.]+ ps at 5% OCV with the common path credit removed" \
   "${lane_env[@]}" checks/run_sta.sh clock_insertion header func:SS
 
 # Cut rx_data[0] off its capture flop

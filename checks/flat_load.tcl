@@ -24,22 +24,26 @@ proc judge {ok text} {
 # Get a clock's latest or earliest rise at a pin in ps
 # Only clock paths count, because a pin behind a clock gate also carries the
 # enable's data arrival, which the pin's arrival property includes.
-proc clock_arrival {pin clock side} {
+# Below an inverter the pin falls on the clock's rising edge, so a tree pin
+# is read on both transitions, and the tags tell the edges apart.
+proc clock_arrival {pin clock side {transitions rise}} {
   set found ""
   set vertex [lindex [$pin vertices] 0]
-  set paths [$vertex path_iterator rise $side]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock (prop|ideal)\)} [$path tag] -> name]} {
-      continue
+  foreach transition $transitions {
+    set paths [$vertex path_iterator $transition $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock (prop|ideal)\)} [$path tag] -> name]} {
+        continue
+      }
+      if {$name ne $clock} {
+        continue
+      }
+      set time [expr {[$path arrival] * 1e12}]
+      set found [expr {$found eq "" ? $time : [tcl::mathfunc::$side $found $time]}]
     }
-    if {$name ne $clock} {
-      continue
-    }
-    set time [expr {[$path arrival] * 1e12}]
-    set found [expr {$found eq "" ? $time : [tcl::mathfunc::$side $found $time]}]
+    $paths finish
   }
-  $paths finish
   return $found
 }
 
