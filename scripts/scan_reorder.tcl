@@ -120,6 +120,18 @@ proc leaf_order {flops entry exit} {
       set point [reorder_place $iterm]
     }
   }
+
+  # Avoid ending a stretch on a synchronizer's first stage
+  # Whatever follows the stretch, a scan output, a lockup latch or a block,
+  # would be a second load on that stage, which the crossings check refuses.
+  for {set i [expr {[llength $order] - 1}]} {$i >= 0} {incr i -1} {
+    if {![string match *meta* [[[lindex $order $i] getInst] getName]]} {
+      break
+    }
+  }
+  if {$i >= 0 && $i < [llength $order] - 1} {
+    set order [concat [lreplace $order $i $i] [list [lindex $order $i]]]
+  }
   return $order
 }
 
