@@ -15,9 +15,11 @@ release-1.2 in the project's runs table), which built both levels from an
 empty build folder. The lane and the top gave SIGNOFF PASS, also under the
 release bars. The lane's layout and views are identical to those of run
 release-1.0. The open items are listed at the end. These notes describe
-release 1.2; the changes after it (the lane's chain ending on
-``core_clk``, the top's lane reset exception) are built in run
-release-1.3, which is not yet signed off at the top.
+release 1.2. The changes after it (the lane's chain ending on
+``core_clk``, the top's lane reset exceptions, the resets asserted straight
+from the core reset synchronizer) are built in run release-1.4, whose top
+is not yet signed off. Where a figure below comes from that run, it says
+so.
 
 Hand-off views
 --------------
@@ -346,8 +348,8 @@ Clocks
      - North edge, centre
      - 376.1 ps mean over its registers; 452.2 ps at most over
        23,528 sinks, flat with derates
-     - Port skew 16.6 ps (44.4 ps allowed); flat skew 73.7 ps (100 ps
-       allowed)
+     - Port skew 16.6 ps (44.4 ps allowed); flat skew at 5% OCV 117.2 ps
+       in run release-1.4, which misses the 100 ps allowed
    * - ``rx_fclk[k]``
      - 888.9 ps, any phase
      - South edge, below lane k
@@ -364,9 +366,11 @@ Clocks
      - 473.2 ps mean over the 10,774 top registers in shift mode
      - Port skew 45.7 ps (500 ps allowed)
 
-Every figure is from run release-1.2 at SS. The flat skew is taken on each
-sink's arrival midway between early and late, as sign-off takes port skew.
-The latest late arrival comes 127.6 ps after the earliest early one. Clock
+Every other figure is from run release-1.2 at SS. The flat skew is the
+worst pair's late arrival less the other's early arrival, less the credit
+for the path that the two share. Taken midway between early and late, where
+the derates cancel, it is 75.7 ps in run release-1.4 (73.7 ps in run
+release-1.2). Clock
 slew is at most 44.0 ps at TT on the top's register clock pins, against
 60 ps.
 
@@ -485,8 +489,9 @@ alone is given in *Taaffeite-AVG interface*, section Resets. In short:
      - Effect
    * - ``core_rst_n``
      - Core domain, lanes' core and rx sides, all slots empty, counters 0.
-       ``dma_valid`` is 0 and triggers are ignored until release. AHB
-       accesses to core registers get ERROR.
+       ``dma_valid`` is 0 from the first edge that samples ``core_rst_n``
+       low, and triggers are ignored until release. AHB accesses to core
+       registers get ERROR.
    * - ``hresetn``
      - AHB side only. Core registers keep their values. A transfer in flight
        is not answered, and a write already passed to the core lands whole.
@@ -660,6 +665,10 @@ release-1.2. Every row meets the lane targets.
 
 Open items
 ----------
+
+* The ``core_clk`` skew at 5% OCV is 117.2 ps (run release-1.4) against the
+  100 ps allowed. Of its nominal 75.7 ps, 40 ps is the useful skew of the
+  banks' result registers.
 
 * The top's output setup has only 0.5 ps to spare at SS, on ``dma_data[32]``
   against the 445 ps budget of the DMA outputs.

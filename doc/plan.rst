@@ -836,14 +836,15 @@ Clock insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The core tree must reach every flop and macro of both levels within 595 ps of
-the ``core_clk`` pin with 100 ps of skew or less, measured flat at SS.
-Insertion is the latest late arrival, with the 5% derates. Skew is the
-spread of the sinks' arrivals, each taken midway between its early and late
-arrival, which is how sign-off takes port skew. Up to release 1.1 the check
-judged the spread from the latest late to the earliest early arrival. That
-figure applies opposite derates to the whole shared trunk of two sinks (about
-450 x 0.10 = 45 ps here), which no timing path sees because the timer removes
-the common path's pessimism. It is still reported beside the skew.
+the ``core_clk`` pin with 100 ps of skew or less, measured flat at SS with
+5% OCV. Insertion is the latest late arrival, with the 5% derates. The skew
+of two sinks is the late arrival of one less the early arrival of the other,
+less the late-to-early difference at their last common pin, which the timer
+also removes as the common path's pessimism. The check walks the clock
+network from the port through both levels and takes the worst pair. With
+about 450 ps of the tree below the split, the derates on the unshared
+branches add some 45 ps to the nominal skew, which takes each sink midway
+between its early and late arrival and is reported beside it.
 
 .. list-table::
    :header-rows: 1
@@ -871,17 +872,18 @@ the common path's pessimism. It is still reported beside the skew.
      - Latest to earliest sink, midway arrivals; 0.8 ps over the budget
    * - Skew, total
      - 100
-     - 73.7
-     - Flat, midway arrivals (127.6 ps from the latest late to the earliest
-       early arrival)
+     - 117.2
+     - Flat, 5% OCV with the common path's credit removed. Misses the
+       budget by 17.2 ps (75.7 ps nominal)
    * - Insertion, latest late
      - 595
-     - 452.2
-     - Flat, bank 7's result registers
+     - 451.5
+     - Flat, bank 2's result registers
    * - Port registers, core_clk
      - 44.4
      - 16.6
-     - Sign-off's port skew at SS, against the mean of all core_clk registers
+     - Sign-off's port skew at SS, against the mean of all core_clk
+       registers (run release-1.2)
 
 The shift-mode rows come from the clock stage of run release-1.2, at SS
 with propagated clocks on placement parasitics, before routing. That stage
@@ -892,11 +894,15 @@ the tree aims them that much after the others for the setup of their
 saturating add (the reason is given in the top's clock stage).
 
 The total skew and the insertion come from the flat check on the routed
-top and lane of run release-1.2. The latest sinks are bank 7's result
-registers (421.9 ps midway, 452.2 ps late), and the earliest are
-``u_align.lane[2]``'s entries (348.2 ps midway). Of the 73.7 ps, 40 ps is
-the result registers' useful skew. Routing moves some leaves far from their
-estimate. In that run the scheduler's ``slot_count`` registers and the
+top and lane of run release-1.4. The worst pair is bank 2's
+``result_address[2]`` register (451.5 ps late) and an entry of
+``u_align.lane[2]`` (322.6 ps early), which share only the root buffer
+(11.7 ps of credit), so the skew does not meet 100 ps. Of the 75.7 ps of
+nominal skew, 40 ps is the result registers' useful skew, and the 5%
+derates on about 360 ps of unshared branch on each side add the rest. In
+run release-1.2 the nominal skew was 73.7 ps, and the skew at 5% OCV was
+not measured. Routing moves some leaves far from their
+estimate. In run release-1.2 the scheduler's ``slot_count`` registers and the
 readout's ``dma_slot`` registers came out up to 65.0 ps after the mean of
 the core_clk registers. The functional ECO therefore takes the balance's
 delay buffers out above registers that end up more than 20 ps late, where

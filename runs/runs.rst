@@ -509,3 +509,23 @@ without macros, as OpenROAD reports it after the stage.
      - 0 (router)
      - not read
      - `Release 1.3 <release-1.3.rst>`_
+   * - release-1.4
+     - avg_lane
+     - from an empty folder to GDS, as in run release-1.3; SIGNOFF PASS, also with --release
+     - +6.3 (sign-off)
+     - 0 (sign-off)
+     - +12.6 (sign-off)
+     - 0
+     - 0 (router), DRC passed
+     - 3,482 (sign-off)
+     - `Release 1.4 <release-1.4.rst>`_
+   * - release-1.4
+     - avg_top
+     - from an empty folder to GDS with the resets asserted from the synchronizer and the lane reset exception ending at rx_fclk; sign-off fails crossings (chain 4 ends on a synchronizer's first stage) and slack
+     - -12.7 (sign-off)
+     - -24.1 (sign-off)
+     - -0.004 (sign-off)
+     - 0
+     - 0 (router)
+     - not read
+     - `Release 1.4 <release-1.4.rst>`_

@@ -12,15 +12,14 @@ a hardened lane partition (`avg_lane`) under a top level (`avg_top`).
 
 **Status: release 1.2 (tag `release-1.2`) is the signed-off release.**
 Both of its levels gave SIGNOFF PASS, also under the release bars, and all
-8 of the project's checks passed (run release-1.2). Main holds three
-changes made since, listed under "After release 1.2", and their build, run
-release-1.3, is not finished: its lane gives SIGNOFF PASS, also under
-`--release`, and its top was built to GDS,
-ECO included, but has not been signed off: its sign-off run failed the
-exceptions check on the lane reset exception, which matched no path.
-Commit 0101ae8 mends that exception, and with it the timing, clock,
-exception and constraint checks pass on the same top (a `--only` run);
-the top has not been built again with it, nor signed off whole.
+8 of the project's checks passed (run release-1.2). Main holds six changes
+made since, listed under "After release 1.2": among them `dma_valid` now
+falls at the first edge that samples `core_rst_n` low, the top's lane
+reset exception leaves the `core_clk` checks at the lanes' `rst_n` timed,
+and the clock check judges skew at 5% OCV. Their build, run release-1.4,
+is not finished: its lane gives SIGNOFF PASS, also under `--release`, but
+its top reached GDS 11.4 ps short of setup at SS in the flow, on the paths
+from `dma_ready` through the readout's load enable, and is not signed off.
 
 ## Targets and results
 
@@ -58,7 +57,7 @@ Run release-1.3's figures are under "After release 1.2".
 | Scan shift, every chain | shifts intact | 9 of 9 chains shift intact (8 top chains of 3,185 or 3,186 flops, the lane's of 1,839), routed netlists | `make checks-scan` |
 | Four-state reset run | no unknown control output | 14 of 14 | `make checks-reset` |
 | Lane capture spread | 40 ps | at most 1.8 ps at SS and 1.2 ps at FF, every lane instance, flat; capture setup at least 54.1 ps and hold 312.0 ps | `make checks-lane-table` |
-| core_clk insertion, skew, flat | 595 ps, 100 ps | insertion at most 452.2 ps over 23,528 sinks; skew 73.7 ps, midway arrivals (127.6 ps latest late to earliest early) | `make checks-clock` |
+| core_clk insertion, skew, flat | 595 ps, 100 ps at 5% OCV | insertion at most 452.2 ps over 23,528 sinks; nominal skew 73.7 ps, midway arrivals, and skew at 5% OCV not measured. Run release-1.4: 117.2 ps at 5% OCV, which misses 100 ps (listed in signoff/pending) | `make checks-clock` |
 | Flat timing across both levels | no negative slack | 16 of 16: functional setup +1.5 ps at SS, hold +16.7 ps at SS and +3.5 ps at FF in both modes | `make checks-flat-timing` |
 | Static IR drop | 1% lane, 2% top | lane 0.32% on VSS, 0.26% on VDD; top 0.96% on VSS, 1.09% on VDD, lanes included | sign-off's ir check |
 | Power in the workload | none | 234.0 mW at TT, of which the lanes 117.8 mW and 40 mW assumed for the SRAMs | release-1.2 |
@@ -89,12 +88,12 @@ release 1.0 and the flow of release 1.1 with these changes:
   The comments of the flow and check scripts were rewritten after the
   build started, and `make lane-views top-final` then found every stage up
   to date.
-- The project's clock check judges core_clk skew on each sink's arrival
-  midway between early and late, as sign-off takes port skew. Up to release
-  1.1 it judged the latest late against the earliest early arrival, which
-  puts opposite derates on the shared trunk of both sinks and read 129.5 ps
-  in run top-route-eleventh. That figure is still reported (see the plan's
-  clock section).
+- The project's clock check judged core_clk skew on each sink's arrival
+  midway between early and late, which is the skew without OCV. Up to
+  release 1.1 it judged the latest late against the earliest early arrival,
+  which puts opposite derates on the shared trunk of both sinks and read
+  129.5 ps in run top-route-eleventh. Since commit ee99292 it judges the
+  skew at 5% OCV (see "After release 1.2").
 
 The build ran in a clean clone with an empty build folder: `make -j2
 lane-views top-synth`, then `make THREADS=8 top-final`. The sign-off runs
@@ -131,6 +130,26 @@ Run release-1.3 builds both levels with them from an empty build folder
 (runs/release-1.3.rst). The machine of this run is about twice as slow as
 that of run release-1.2 on every stage.
 
+Three more changes followed, each at the cause of a fault found in release
+1.3's design:
+
+- The core reset synchronizer's output asserts the core domain's reset, the
+  AHB link's reset and each lane's reset directly, beside their registered
+  copies (commit ec8f735), so `dma_valid` is 0 from the first edge that
+  samples `core_rst_n` low. Before, one more word could be transferred at
+  the next edge. The testbench's core_reset run checks this, and failed on
+  the old RTL with 8 errors.
+- The top's lane reset exception runs from the lanes' reset flops and the
+  core reset synchronizer to `rx_fclk*`, so the `core_clk` setup and hold
+  checks that the lane views put at the lanes' `rst_n` pins stay timed.
+- The project's clock check judges `core_clk` skew at 5% OCV, with only the
+  shared path's credit removed (commit ee99292). Up to now it judged the
+  nominal skew, each sink midway between its early and late arrival, where
+  the derates cancel.
+
+Run release-1.4 builds both levels with all of these from an empty build
+folder (runs/release-1.4.rst).
+
 | Figure | Measured | Where |
 |---|---|---|
 | Lane sign-off | SIGNOFF PASS, 28 passed, under `--release` too; setup +6.3 ps at SS, hold +12.6 ps at FF, 14.72 mW, utilization 58.9%, drop 0.30% | release-1.3 |
@@ -141,29 +160,41 @@ that of run release-1.2 on every stage.
 | Top timing, sign-off | setup +6.0 ps at SS (`u_align.lane[4].stage[0][43]`), output setup +39.3 ps at SS (`dma_slot[1]`; the flow read 38.5 ps), hold +2.5 ps at SS and +1.1 ps at FF | release-1.3 |
 | Top clocks, sign-off | port skew 22.4 ps core_clk and 8.3 ps hclk at SS, 43.4 ps scan_clk; clock slew 44.0 ps at TT | release-1.3 |
 | Top sign-off, whole | SIGNOFF FAIL: exceptions (the lane reset exception at lines 109 and 110 matched no path) and record (the top's rows of runs/signoff.csv are still release 1.2's); 28 passed, DRC and LVS among them | release-1.3 |
-| Check failures (`make checks-fail`) | 20 of 20 on the final data: the flat_exceptions case fails as it must (hold -253.3 ps at SS without the lane's exceptions); signoff/pending is empty | release-1.3 |
+| Check failures (`make checks-fail`) | 20 of 20 on the final data: the flat_exceptions case fails as it must (hold -253.3 ps at SS without the lane's exceptions); the pending list was then empty | release-1.3 |
 | Flat timing, clock, lane table | flat 16 of 16 (setup +6.0 ps at SS, hold +2.5 ps at SS and +1.1 ps at FF); core_clk insertion at most 458.9 ps, skew 71.6 ps; lane table 36 of 36 (capture setup at least 53.5 ps, hold at least 312.4 ps, spread at most 1.9 ps); the scan, reset, SLVT, layout and density checks had not finished when this was written | release-1.3, `make checks` (flat timing run again after the SDC edit) |
 | Top sign-off with commit 0101ae8's SDC | exceptions, sdc, constrained, slack, crossings and clocks pass (SIGNOFF PARTIAL, 6 checks run) | release-1.3 |
+| Lane, rebuilt | every stage as in run release-1.3; SIGNOFF PASS, 28 passed, record included, and again under `--release` | release-1.4 |
+| Top, routed | setup -53.6 ps at SS (TNS -1,613 ps), from `u_accum.u_readout.fifo_count[1]_reg` through the readout's load enable; 0 router markers after 6,435 s | release-1.4, flow |
+| Top after the ECO | no clock buffer out, 12 cells added, 17 resized, 91 swapped; setup -11.4 ps at SS (`dma_ready` to `dma_data[39]`), hold 0.0 ps at FF, 45,258 cells, SLVT 5.7% | release-1.4, flow |
+| Top sign-off | crossings fails: chain 4 ends on `u_ahb.u_sync.meta[0]_reg`, a synchronizer's first stage, which the scan reorder put last (mended in commit 1f6c24e, not yet built); slack fails: setup -12.7 ps at SS on 5 endpoints (`dma_ready` to the readout), hold -0.004 ps at FF on one; exceptions, clocks, sdc, constrained, LVS and the rest that had reported passed (see the record) | release-1.4 |
+| core_clk skew at 5% OCV, flat | 117.2 ps, against 100 ps: misses (nominal 75.7 ps; insertion at most 451.5 ps) | release-1.4, `make checks-clock` |
 
 ## Open items
 
-- **Run release-1.3's top is not signed off.** Its layout was built with
-  commit 71efec3's constraints, whose lane reset exception matched no path
-  (sign-off's exceptions check failed). Commit 0101ae8 mends it, and the
-  checks that read the constraints pass on that layout, but the stage
-  hashes now rebuild the top from its floorplan, which has not run, and no
-  whole sign-off has run with the mended constraints. The record rows of
-  runs/signoff.csv for the top are still those of release 1.2. The
-  hand-off views and the integration notes' figures are of release 1.2.
+- **Run release-1.4's top is not signed off.** Its sign-off failed two
+  checks. Crossings: the scan reorder ended chain 4 on
+  `u_ahb.u_sync.meta[0]_reg`, a synchronizer's first stage; commit 1f6c24e
+  keeps it from doing so, which rebuilds the top from its clock stage.
+  Slack: setup -12.7 ps at SS on 5 endpoints, from `dma_ready` through the
+  readout's load enable and its buffer tree, where one stage of wire takes
+  107 ps, and hold -0.004 ps at FF on one endpoint, since the top's ECO
+  keeps no hold margin. No `--record` run has been kept, so the top's rows
+  of runs/signoff.csv are still release 1.2's.
+- **core_clk skew at 5% OCV misses its limit**: 117.2 ps against 100 ps in
+  run release-1.4 (listed in signoff/pending). The worst pair is a bank's
+  result register, which the tree aims 40 ps late for the setup of the
+  saturating add, against an alignment entry, and the two share only the
+  root buffer. Meeting 100 ps needs less useful skew there or a shorter
+  unshared tree, and no run has tried either.
+- `make checks` has not run whole on run release-1.4: only the clock check,
+  the flat timing and the reset check (on the RTL and the synthesized
+  netlists) ran. `make checks-fail` has not run on its data.
+- The hand-off views and the integration notes' figures are release 1.2's.
 - The flow's output budgets now follow sign-off's within 0.9 ps: in run
   release-1.3 the flow's final database read `dma_slot[1]` at 38.5 ps and
   sign-off at 39.3 ps (run release-1.2: 7.8 ps or more against 0.5 ps).
   The two still choose different reference registers, since the flow
   chooses on its own extraction.
-- The flat core_clk skew of 73.7 ps includes the 40 ps by which the
-  tree aims the banks' result registers late. That useful skew buys their
-  saturating add its setup, so the skew budget has about 60 ps left for the
-  tree itself. The latest late to earliest early figure is 127.6 ps.
 - The top's global and detailed routes do not repeat from run to run. From
   the same tree database, the hold repair on the global routes left
   -47.2 ps of setup in run release-1.2, -35.3 ps in run top-route-eleventh
@@ -179,11 +210,8 @@ that of run release-1.2 on every stage.
   before routing, 0.8 ps over the plan's budget of 25 ps (run
   release-1.2, as in run top-route-eleventh).
 - The `make signoff` target itself has not been run. In release 1.2 and
-  run release-1.3 its stages and its sign-off and check commands were run
-  one by one.
-- scripts/scan_stitch.tcl computes a group's centre in two places with the
-  same six lines. Folding them into one procedure changes the placement
-  stage's hash and rebuilds both levels, so it waits for the next build.
+  runs release-1.3 and release-1.4 its stages and its sign-off and check
+  commands were run one by one.
 
 ## Using it
 
