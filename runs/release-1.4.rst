@@ -1,5 +1,5 @@
-Release 1.4 (not finished)
-==========================
+Release 1.4 (top not signed off)
+================================
 
 This run builds both levels from an empty build folder after three changes
 to run release-1.3:
@@ -102,7 +102,8 @@ Top sign-off
 ------------
 
 ``signoff run signoff/avg_top.toml --record -j 10`` on the final top
-(output in build/signoff/avg_top). Its checks as they reported::
+(output in build/signoff/avg_top). Its checks in the order they reported,
+the passing ones shortened::
 
     FAIL  crossings    9 of 10 items passed, 264 s
             fail synchroniser/u_regs.acknowledge_reg: u_regs.acknowledge_reg to u_ahb.u_sync.meta[0]_reg: stage 1 of 2 (u_ahb.u_sync.meta[0]_reg) must feed one flip-flop of its own clock and nothing else, and feeds scan_out[4], u_ahb.u_sync.sync[0]_reg
@@ -116,6 +117,15 @@ Top sign-off
     PASS  power        12 of 12 items passed, 1111 s
     PASS  ir           2 of 2 items passed, 1716 s
     PASS  gatesim      24 of 24 items passed, 1725 s
+    PASS  mutants      2 of 2 items passed, 2439 s
+    PASS  drc          3 of 3 items passed, 3168 s
+    SIGNOFF FAIL avg_top (not signed off): 27 passed; failed: crossings, slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+With ``--record`` the run wrote the top's rows of runs/signoff.csv even
+though it failed. Those rows were not kept, since this top is not to be
+released, so the committed rows are still release 1.2's. Among the passing
+figures: mutants 30 of 30 and 19 of 20 control, 234.2 mW at TT, drop
+1.04%.
 
 The scan reorder of the top's clock stage had put
 ``u_ahb.u_sync.meta[0]_reg``, the first stage of the AHB request's

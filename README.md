@@ -166,7 +166,7 @@ folder (runs/release-1.4.rst).
 | Lane, rebuilt | every stage as in run release-1.3; SIGNOFF PASS, 28 passed, record included, and again under `--release` | release-1.4 |
 | Top, routed | setup -53.6 ps at SS (TNS -1,613 ps), from `u_accum.u_readout.fifo_count[1]_reg` through the readout's load enable; 0 router markers after 6,435 s | release-1.4, flow |
 | Top after the ECO | no clock buffer out, 12 cells added, 17 resized, 91 swapped; setup -11.4 ps at SS (`dma_ready` to `dma_data[39]`), hold 0.0 ps at FF, 45,258 cells, SLVT 5.7% | release-1.4, flow |
-| Top sign-off | crossings fails: chain 4 ends on `u_ahb.u_sync.meta[0]_reg`, a synchronizer's first stage, which the scan reorder put last (mended in commit 1f6c24e, not yet built); slack fails: setup -12.7 ps at SS on 5 endpoints (`dma_ready` to the readout), hold -0.004 ps at FF on one; exceptions, clocks, sdc, constrained, LVS and the rest that had reported passed (see the record) | release-1.4 |
+| Top sign-off | crossings fails: chain 4 ends on `u_ahb.u_sync.meta[0]_reg`, a synchronizer's first stage, which the scan reorder put last (mended in commit 1f6c24e, not yet built); slack fails: setup -12.7 ps at SS on 5 endpoints (`dma_ready` to the readout), hold -0.004 ps at FF on one; SIGNOFF FAIL with 27 checks passed, exceptions, clocks, DRC and LVS among them | release-1.4 |
 | core_clk skew at 5% OCV, flat | 117.2 ps, against 100 ps: misses (nominal 75.7 ps; insertion at most 451.5 ps) | release-1.4, `make checks-clock` |
 
 ## Open items
