@@ -1,8 +1,14 @@
 # avg_top ECO settings
 
-# Repair to zero slack
-set eco_setup_margin 0
-set eco_hold_margin 0
+# Repair setup to 3 ps of slack and hold to 1 ps in both modes
+# In run release-1.4 the ECO repaired to zero: the flow read -0.0 ps of hold
+# at FF where sign-off found -0.004 ps (func) and -0.005 ps (shift), and it
+# read -11.4 ps of setup where sign-off found -12.7 ps. A shift-mode repair
+# costs another incremental route, so its margin is kept to what covers that
+# gap.
+set eco_setup_margin 3
+set eco_hold_margin 1
+set eco_shift_hold_margin 1
 
 # Repair slew and load to 10% under the limits
 # The margin covers the gap between the flow's and sign-off's extractions.
@@ -195,6 +201,109 @@ proc balance_port_registers {} {
   }
 }
 
+# Clock the registers behind dma_ready's load enable later
+# dma_ready's budget starts its paths 355 ps after the mean register clock,
+# and they fan out through the readout's load enable to 90 registers under
+# the DMA pins: dma_valid, dma_last, dma_data, the FIFO count and read
+# select, and the output index. In run release-1.4 they missed setup by
+# 12.7 ps at SS in sign-off after this pass had repaired what it could on
+# the data side. When they miss setup after routing, the functional pass
+# moves these registers on each clock leaf to a leaf of their own behind one
+# delay cell, and then repairs setup and hold on the new arrivals. It does so
+# only where the paths that leave the registers have 40 ps of setup to spare
+# and dma_ready's hold at FF has 25 ps, since the shift pass repairs hold
+# without guarding setup and would otherwise buffer the port itself. On run
+# release-1.4's routed top, with 81.1 ps and 27.6 ps to spare, a BUFx2 RVT
+# cell took dma_ready's setup from -37.5 ps to -5.5 ps at SS and its hold
+# from 27.6 ps to 2.3 ps at FF, and the SLVT cell, which is used, took them
+# to -18.7 ps and 10.4 ps. The setup repair after it then read +3.3 ps on
+# the estimated routes.
+set ready_registers {\.u_readout\.(dma_(data\[|valid_reg|last_reg)|read_select\[|fifo_count\[|out_index\[)}
+set ready_delay_cell BUFx2_ASAP7_75t_SL
+set ready_out_spare 40.0
+set ready_hold_spare 25.0
+
+# Read the worst slack of some paths in ps
+# A path whose endpoint matches skip is passed over.
+proc worst_path_slack {skip args} {
+  foreach path [find_timing_paths {*}$args -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack] {
+    set pin [get_property $path endpoint]
+    if {$skip ne "" && ![get_property $pin is_port] && [regexp $skip [get_full_name [get_cells -of_objects $pin]]]} {
+      continue
+    }
+    return [get_property $path slack]
+  }
+  return ""
+}
+
+proc delay_ready_registers {} {
+  set block [ord::get_db_block]
+  sta::worst_slack_cmd max
+  set ready [get_ports dma_ready]
+  set setup [worst_path_slack "" -from $ready -path_delay max -corner ss]
+  if {$setup eq "" || $setup >= $::eco_setup_margin} {
+    puts "eco: dma_ready setup $setup ps at SS, its registers' clock left as routed"
+    return
+  }
+
+  # Collect the registers' clock pins by net
+  set leaves [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp $::ready_registers [string map {\\ {}} [$inst getName]]]} {
+      set iterm [$inst findITerm CLK]
+      dict lappend leaves [[$iterm getNet] getName] $iterm
+    }
+  }
+  set clock_pins [get_pins [lmap iterm [concat {*}[dict values $leaves]] {
+    format "%s/CLK" [[$iterm getInst] getName]
+  }]]
+  set out [worst_path_slack $::ready_registers -from $clock_pins -path_delay max -corner ss]
+  set hold [worst_path_slack "" -from $ready -path_delay min -corner ff]
+  puts [format "eco: dma_ready setup %.1f ps at SS and hold %.1f ps at FF; %d registers on %d clock leaves, %s of setup on the paths that leave them" \
+    $setup $hold [llength [concat {*}[dict values $leaves]]] [dict size $leaves] \
+    [expr {$out eq "" ? "no path" : [format "%.1f ps" $out]}]]
+  if {($out ne "" && $out < $::ready_out_spare) || $hold < $::ready_hold_spare} {
+    puts "eco: too little to spare, dma_ready's registers' clock left as routed"
+    return
+  }
+
+  # Give the registers on each leaf a delay cell of their own
+  set master [[ord::get_db] findMaster $::ready_delay_cell]
+  set k 0
+  dict for {name iterms} $leaves {
+    set x 0.0
+    set y 0.0
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] ok px py
+      set x [expr {$x + $px / [llength $iterms]}]
+      set y [expr {$y + $py / [llength $iterms]}]
+    }
+    set buffer [odb::dbInst_create $block $master clkbuf_ready$k]
+    set net [odb::dbNet_create $block clkbuf_ready${k}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$block findNet $name]
+    [$buffer findITerm Y] connect $net
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    incr k
+  }
+
+  # Reload the parasitics, then repair on the new arrivals
+  estimate_parasitics -placement
+  foreach corner $::corners {
+    read_spef -corner $corner $::out/$::eco_from.spef
+  }
+  sta::worst_slack_cmd max
+  puts [format "eco: %d delay cells above dma_ready's registers; dma_ready setup %.1f ps at SS and hold %.1f ps at FF" $k \
+    [worst_path_slack "" -from $ready -path_delay max -corner ss] [worst_path_slack "" -from $ready -path_delay min -corner ff]]
+  set ::repair_setup 1
+  set ::repair_hold 1
+}
+
 # Run once when the functional global route starts
 # Hooking the incremental global route lets the pass reroute the changed nets
 # with its own.
@@ -202,6 +311,7 @@ proc balance_port_registers_once {command code result op} {
   if {$::eco_mode eq "func" && [string match "*-start_incremental*" $command] && ![info exists ::port_registers_balanced]} {
     set ::port_registers_balanced 1
     balance_port_registers
+    delay_ready_registers
   }
 }
 trace add execution global_route leave balance_port_registers_once
