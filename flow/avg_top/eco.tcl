@@ -81,6 +81,9 @@ proc clock_cone {buffer} {
   set stack [list [[$buffer findITerm Y] getNet]]
   while {[llength $stack]} {
     set stack [lassign $stack net]
+    if {$net eq "NULL"} {
+      continue
+    }
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         continue
@@ -134,8 +137,12 @@ proc balance_port_registers {} {
     if {$offset <= $::port_skew_goal} {
       continue
     }
-    set iterm [[$block findInst $name] findITerm CLK]
-    while {1} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    while {$iterm ne "NULL" && $iterm ne "" && [$iterm getNet] ne "NULL"} {
       set driver [[$iterm getNet] getFirstOutput]
       if {$driver eq "NULL"} {
         break
