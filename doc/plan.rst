@@ -971,7 +971,11 @@ Port budgets
 The port registers' clock arrives at the same mean insertion as the clock of
 the pulse programmer and DMA engine, so each budget is the period less the
 external delay, the 25 ps setup uncertainty and, on inputs, about 26 ps of
-setup for the SDFH flop at SS.
+setup for the SDFH flop at SS. The ECO may clock the DMA port registers
+behind ``dma_ready``'s load enable one delay cell later (see `ECO stage`_),
+which moves that delay from the budget of those flops' outputs to that of
+``dma_ready``. Sign-off holds every port register within 44.4 ps of the
+mean.
 
 .. list-table::
    :header-rows: 1
@@ -1220,12 +1224,38 @@ reference pin had been dropped.
    paths between clock domains, which the functional constraints leave to
    their synchronizers. It writes 5_eco.odb.
 
-The margins are set in the level's own ECO settings. Both levels repair
-setup and functional hold to zero slack. The lane keeps 12 ps of shift-mode
+The margins are set in the level's own ECO settings. The lane repairs
+setup and functional hold to zero slack, and keeps 12 ps of shift-mode
 hold, because sign-off read a Gray pointer bit into its synchronizer at
 +2.6 ps at FF in shift mode (run lane-route-sixth), and flat timing reads
 hold inside a partition 4 to 6 ps worse than the partition alone. The top
-repairs shift-mode hold in its clock stage and to zero slack here.
+repairs shift-mode hold in its clock stage, and here repairs setup to 3 ps
+of slack and hold to 1 ps in both modes. It repaired to zero slack up to
+run release-1.4, where sign-off then found setup 1.3 ps and hold 0.005 ps
+worse than the flow. Its hold margins stay small because a shift-mode
+repair costs another detailed route.
+
+The top's functional pass also moves clock sinks before its repairs, in the
+trace of its first incremental global route, so that the repairs see the
+new arrivals:
+
+#. It takes the balance's delay buffers out above registers that routing
+   left more than 20 ps late (see `Clock insertion and skew`_).
+#. When the paths from ``dma_ready`` miss setup, it gives the 90 registers
+   behind the readout's load enable (``dma_valid``, ``dma_last``,
+   ``dma_data``, the FIFO count and read select, the output index) on each
+   clock leaf a leaf of their own behind one BUFx4f SLVT delay cell. It
+   does so only where the paths leaving those registers have 40 ps of
+   setup to spare, ``dma_ready``'s hold at FF has 25 ps, because the shift
+   pass repairs hold without guarding setup and would otherwise buffer the
+   port itself, and the latest of those registers, 20 ps later, stays
+   within 35 ps of the registers' mean at SS, under sign-off's port skew
+   limit of 44.4 ps. In run release-1.5 the step used a BUFx2 SLVT cell
+   and had no such limit: it took ``dma_ready``'s setup from -5.0 ps to
+   +5.8 ps at SS before the repairs, but left ``dma_data`` registers
+   48.9 ps after the mean and their clock slew at 66.6 ps at TT, and
+   sign-off's clocks check failed. The BUFx4f cell and the limit have not
+   been built yet.
 
 When nothing is under its margins, a pass copies its input database and
 parasitics through, which takes two to three minutes on the lane, and says

@@ -217,18 +217,24 @@ proc balance_port_registers {} {
 # the data side. When they miss setup after routing, the functional pass
 # moves these registers on each clock leaf to a leaf of their own behind one
 # delay cell, and then repairs setup and hold on the new arrivals. It does so
-# only where the paths that leave the registers have 40 ps of setup to spare
-# and dma_ready's hold at FF has 25 ps, since the shift pass repairs hold
-# without guarding setup and would otherwise buffer the port itself. On run
-# release-1.4's routed top, with 81.1 ps and 27.6 ps to spare, a BUFx2 RVT
-# cell took dma_ready's setup from -37.5 ps to -5.5 ps at SS and its hold
-# from 27.6 ps to 2.3 ps at FF, and the SLVT cell, which is used, took them
-# to -18.7 ps and 10.4 ps. The setup repair after it then read +3.3 ps on
-# the estimated routes.
+# only where the paths that leave the registers have 40 ps of setup to spare,
+# dma_ready's hold at FF has 25 ps, since the shift pass repairs hold
+# without guarding setup and would otherwise buffer the port itself, and the
+# latest of the registers stays 35 ps or less after the registers' mean at
+# SS with the cell's delay, counted as 20 ps, added. Sign-off holds port
+# registers within 44.4 ps of the mean, and in run release-1.5 a BUFx2 SLVT
+# cell here left dma_data registers 48.9 ps late and their clock slew at
+# 66.6 ps at TT, against 60 ps. The stronger BUFx4f SLVT cell replaces it.
+# On that run's routed top the registers already stood up to 19.3 ps after
+# the mean, so the step now leaves them, and the setup repair read +4.5 ps
+# on the estimated routes (tried outside the build, stopped before the
+# detailed route). Neither change has been built.
 set ready_registers {\.u_readout\.(dma_(data\[|valid_reg|last_reg)|read_select\[|fifo_count\[|out_index\[)}
-set ready_delay_cell BUFx2_ASAP7_75t_SL
+set ready_delay_cell BUFx4f_ASAP7_75t_SL
+set ready_delay_estimate 20.0
 set ready_out_spare 40.0
 set ready_hold_spare 25.0
+set ready_late_limit 35.0
 
 # Read the worst slack of some paths in ps
 # A path whose endpoint matches skip is passed over.
@@ -264,6 +270,16 @@ proc delay_ready_registers {} {
   set clock_pins [get_pins [lmap iterm [concat {*}[dict values $leaves]] {
     format "%s/CLK" [[$iterm getInst] getName]
   }]]
+  set mean [mean_clock_arrival core_clk ss]
+  set latest [tcl::mathfunc::max {*}[lmap iterm [concat {*}[dict values $leaves]] {
+    set arrival [core_arrival $iterm]
+    expr {$arrival eq "" ? -1e9 : $arrival - $mean}
+  }]]
+  puts [format "eco: dma_ready's registers at most %+.1f ps of the registers' mean %.1f ps at SS" $latest $mean]
+  if {$latest + $::ready_delay_estimate > $::ready_late_limit} {
+    puts "eco: no room under the port skew, dma_ready's registers' clock left as routed"
+    return
+  }
   set out [worst_path_slack $::ready_registers -from $clock_pins -path_delay max -corner ss]
   set hold [worst_path_slack "" -from $ready -path_delay min -corner ff]
   puts [format "eco: dma_ready setup %.1f ps at SS and hold %.1f ps at FF; %d registers on %d clock leaves, %s of setup on the paths that leave them" \
