@@ -348,8 +348,8 @@ Clocks
      - North edge, centre
      - 376.1 ps mean over its registers; 452.2 ps at most over
        23,528 sinks, flat with derates
-     - Port skew 16.6 ps (44.4 ps allowed); flat skew at 5% OCV 117.2 ps
-       in run release-1.4, which misses the 100 ps allowed
+     - Port skew 16.6 ps (44.4 ps allowed); flat skew at 5% OCV 116.2 ps
+       in run release-1.5, which misses the 100 ps allowed
    * - ``rx_fclk[k]``
      - 888.9 ps, any phase
      - South edge, below lane k
@@ -369,7 +369,7 @@ Clocks
 Every other figure is from run release-1.2 at SS. The flat skew is the
 worst pair's late arrival less the other's early arrival, less the credit
 for the path that the two share. Taken midway between early and late, where
-the derates cancel, it is 75.7 ps in run release-1.4 (73.7 ps in run
+the derates cancel, it is 73.3 ps in run release-1.5 (73.7 ps in run
 release-1.2). Clock
 slew is at most 44.0 ps at TT on the top's register clock pins, against
 60 ps.
@@ -666,9 +666,13 @@ release-1.2. Every row meets the lane targets.
 Open items
 ----------
 
-* The ``core_clk`` skew at 5% OCV is 117.2 ps (run release-1.4) against the
-  100 ps allowed. Of its nominal 75.7 ps, 40 ps is the useful skew of the
-  banks' result registers.
+* The ``core_clk`` skew at 5% OCV is 116.2 ps (run release-1.5) against the
+  100 ps allowed, which it does not meet. Its nominal part is 73.3 ps, and
+  the worst pair's late register is a ``dma_data`` register that the ECO
+  clocked one delay cell later (in run release-1.4, 117.2 ps, with a bank
+  result register aimed 40 ps late). The top of run release-1.5 is not
+  signed off: its ``dma_data`` registers stand 48.9 ps after the
+  registers' mean at SS, against the 44.4 ps allowed.
 
 * The top's output setup has only 0.5 ps to spare at SS, on ``dma_data[32]``
   against the 445 ps budget of the DMA outputs.

@@ -860,48 +860,52 @@ between its early and late arrival and is reported beside it.
      - The lane's slow view
    * - Top sinks, shift mode
      -
-     - 493.3 to 519.1
+     - 491.2 to 511.6
      - Lanes at pin plus 125.2, result registers less 40, balance rounds done
    * - hclk sinks, shift mode
      -
-     - 498.2 to 512.5
-     - Brought to the core tree's target of 513.2
+     - 496.7 to 505.4
+     - Brought to the core tree's target of 509.5
    * - Skew, top, shift mode
      - 25
-     - 25.8
-     - Latest to earliest sink, midway arrivals; 0.8 ps over the budget
+     - 20.4
+     - Latest to earliest sink, midway arrivals
    * - Skew, total
      - 100
-     - 117.2
+     - 116.2
      - Flat, 5% OCV with the common path's credit removed. Misses the
-       budget by 17.2 ps (75.7 ps nominal)
+       budget by 16.2 ps (73.3 ps nominal)
    * - Insertion, latest late
      - 595
-     - 451.5
-     - Flat, bank 2's result registers
+     - 449.5
+     - Flat, a ``dma_data`` register behind the ECO's delay cell
    * - Port registers, core_clk
      - 44.4
-     - 16.6
+     - 48.9
      - Sign-off's port skew at SS, against the mean of all core_clk
-       registers (run release-1.2)
+       registers: fails, on the ``dma_data`` registers behind the ECO's
+       delay cells (16.6 ps in run release-1.2)
 
-The shift-mode rows come from the clock stage of run release-1.2, at SS
-with propagated clocks on placement parasitics, before routing. That stage
-repeated run top-route-eleventh's exactly. They are the balance routine's
+The shift-mode rows come from the clock stage of run release-1.5, at SS
+with propagated clocks on placement parasitics, before routing. In run
+release-1.2 the same stage spread the top's sinks over 25.8 ps. They are the balance routine's
 figures after its last round, where ``scan_clk`` reaches every sink of both
 trees. The balance counts each bank's result registers 40 ps early, because
 the tree aims them that much after the others for the setup of their
 saturating add (the reason is given in the top's clock stage).
 
 The total skew and the insertion come from the flat check on the routed
-top and lane of run release-1.4. The worst pair is bank 2's
-``result_address[2]`` register (451.5 ps late) and an entry of
-``u_align.lane[2]`` (322.6 ps early), which share only the root buffer
-(11.7 ps of credit), so the skew does not meet 100 ps. Of the 75.7 ps of
-nominal skew, 40 ps is the result registers' useful skew, and the 5%
-derates on about 360 ps of unshared branch on each side add the rest. In
-run release-1.2 the nominal skew was 73.7 ps, and the skew at 5% OCV was
-not measured. Routing moves some leaves far from their
+top and lane of run release-1.5, and the port registers' figure from its
+sign-off. The worst pair is ``u_accum.u_readout.dma_data[25]`` (449.5 ps
+late), which the ECO clocked one delay cell later for ``dma_ready``'s
+setup, and an entry of ``u_align.lane[7]`` (321.9 ps early), which share
+only the root buffer (11.4 ps of credit), so the skew does not meet
+100 ps. The 5% derates on 356.7 ps of unshared branch on the late side
+and 240.5 ps on the early side add 42.9 ps to the 73.3 ps of nominal
+skew. In run release-1.4 the worst pair was bank 2's
+``result_address[2]`` register, which the tree aims 40 ps late, at
+117.2 ps (75.7 ps nominal). In run release-1.2 the nominal skew was
+73.7 ps, and the skew at 5% OCV was not measured. Routing moves some leaves far from their
 estimate. In run release-1.2 the scheduler's ``slot_count`` registers and the
 readout's ``dma_slot`` registers came out up to 65.0 ps after the mean of
 the core_clk registers. The functional ECO therefore takes the balance's

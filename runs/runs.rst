@@ -529,3 +529,23 @@ without macros, as OpenROAD reports it after the stage.
      - 0 (router)
      - not read
      - `Release 1.4 <release-1.4.rst>`_
+   * - release-1.5 (stopped)
+     - avg_top
+     - clock stage with the readout's DMA registers aimed 35 ps late (not committed); a shift-mode hold buffer on dma_ready; stopped in global routing
+     - -113.0 (clock stage)
+     - -8,681.1 (clock stage)
+     - not read
+     - not run
+     - not run
+     - not read
+     - `Release 1.5 <release-1.5.rst>`_
+   * - release-1.5
+     - avg_top
+     - rebuilt from its clock stage with the mended scan reorder and the ECO's margins and dma_ready clock step; SIGNOFF FAIL on clocks only (port skew 48.9 ps and clock slew 66.6 ps at the registers behind the ECO's delay cells)
+     - +5.5 (sign-off)
+     - 0 (sign-off)
+     - +1.6 (sign-off)
+     - 0
+     - 0 (router), DRC passed
+     - not read
+     - `Release 1.5 <release-1.5.rst>`_

@@ -12,14 +12,16 @@ a hardened lane partition (`avg_lane`) under a top level (`avg_top`).
 
 **Status: release 1.2 (tag `release-1.2`) is the signed-off release.**
 Both of its levels gave SIGNOFF PASS, also under the release bars, and all
-8 of the project's checks passed (run release-1.2). Main holds six changes
+8 of the project's checks passed (run release-1.2). Main holds the changes
 made since, listed under "After release 1.2": among them `dma_valid` now
 falls at the first edge that samples `core_rst_n` low, the top's lane
 reset exception leaves the `core_clk` checks at the lanes' `rst_n` timed,
-and the clock check judges skew at 5% OCV. Their build, run release-1.4,
-is not finished: its lane gives SIGNOFF PASS, also under `--release`, but
-its top reached GDS 11.4 ps short of setup at SS in the flow, on the paths
-from `dma_ready` through the readout's load enable, and is not signed off.
+and the clock check judges skew at 5% OCV. Their latest build, run
+release-1.5, has a lane with SIGNOFF PASS (run release-1.4's, also under
+`--release`) and a top whose sign-off fails one check, clocks, on the
+`dma_data` registers that the ECO's new clock step made late (port skew
+48.9 ps against 44.4 ps, clock slew 66.6 ps against 60 ps). The step is
+mended in commit 64db3ae, which has not been built.
 
 ## Targets and results
 
@@ -57,7 +59,7 @@ Run release-1.3's figures are under "After release 1.2".
 | Scan shift, every chain | shifts intact | 9 of 9 chains shift intact (8 top chains of 3,185 or 3,186 flops, the lane's of 1,839), routed netlists | `make checks-scan` |
 | Four-state reset run | no unknown control output | 14 of 14 | `make checks-reset` |
 | Lane capture spread | 40 ps | at most 1.8 ps at SS and 1.2 ps at FF, every lane instance, flat; capture setup at least 54.1 ps and hold 312.0 ps | `make checks-lane-table` |
-| core_clk insertion, skew, flat | 595 ps, 100 ps at 5% OCV | insertion at most 452.2 ps over 23,528 sinks; nominal skew 73.7 ps, midway arrivals, and skew at 5% OCV not measured. Run release-1.4: 117.2 ps at 5% OCV, which misses 100 ps (listed in signoff/pending) | `make checks-clock` |
+| core_clk insertion, skew, flat | 595 ps, 100 ps at 5% OCV | insertion at most 452.2 ps over 23,528 sinks; nominal skew 73.7 ps, midway arrivals, and skew at 5% OCV not measured. Run release-1.5: 116.2 ps at 5% OCV (nominal 73.3 ps, insertion at most 449.5 ps), which misses 100 ps (listed in signoff/pending) | `make checks-clock` |
 | Flat timing across both levels | no negative slack | 16 of 16: functional setup +1.5 ps at SS, hold +16.7 ps at SS and +3.5 ps at FF in both modes | `make checks-flat-timing` |
 | Static IR drop | 1% lane, 2% top | lane 0.32% on VSS, 0.26% on VDD; top 0.96% on VSS, 1.09% on VDD, lanes included | sign-off's ir check |
 | Power in the workload | none | 234.0 mW at TT, of which the lanes 117.8 mW and 40 mW assumed for the SRAMs | release-1.2 |
@@ -169,27 +171,61 @@ folder (runs/release-1.4.rst).
 | Top sign-off | crossings fails: chain 4 ends on `u_ahb.u_sync.meta[0]_reg`, a synchronizer's first stage, which the scan reorder put last (mended in commit 1f6c24e, not yet built); slack fails: setup -12.7 ps at SS on 5 endpoints (`dma_ready` to the readout), hold -0.004 ps at FF on one; SIGNOFF FAIL with 27 checks passed, exceptions, clocks, DRC and LVS among them | release-1.4 |
 | core_clk skew at 5% OCV, flat | 117.2 ps, against 100 ps: misses (nominal 75.7 ps; insertion at most 451.5 ps) | release-1.4, `make checks-clock` |
 
+Run release-1.5 rebuilds the top from its clock stage in run
+release-1.4's build folder (runs/release-1.5.rst), with these changes:
+
+- The top's scan reorder keeps a synchronizer's first stage off the end of
+  a chain (commit 1f6c24e).
+- The top's ECO repairs setup to 3 ps of slack and hold to 1 ps in both
+  modes, and when the paths from `dma_ready` miss setup after routing, it
+  moves the 90 registers behind the readout's load enable onto leaves of
+  their own behind one delay cell (commit d8a2a7e; commit 97a4e80 lets its
+  clock walk pass over the tree builder's dummy loads).
+
+| Figure | Measured | Where |
+|---|---|---|
+| Top, routed | setup -15.7 ps at SS (the alignment), hold 0.0 ps at FF, 0 router markers after 5,339 s | release-1.5, flow |
+| Top after the ECO | `dma_ready` clock step on 9 leaves (setup -5.0 to +5.8 ps before the repairs), 17 cells added and 7 resized, 39 swapped, 5 shift-mode hold buffers; setup +5.5 ps at SS, hold +1.3 ps at FF, 45,280 cells, SLVT 5.6% | release-1.5, flow |
+| Top sign-off | crossings and slack pass; clocks fails: port skew 48.9 ps at SS on `dma_data[25]` (40 of 174 port registers over 44.4 ps) and clock slew 66.6 ps at TT (19 pins), both at the registers behind the ECO's delay cells; SIGNOFF FAIL with 28 checks passed, DRC (4,361 s), LVS, exceptions and mutants (30 of 30, 19 of 20 control) among them; setup +5.5 ps at SS, hold +2.2 ps at FF (+1.6 ps in shift mode), 234.2 mW, drop 1.08% | release-1.5 |
+| core_clk skew at 5% OCV, flat | 116.2 ps against 100 ps: misses (nominal 73.3 ps; insertion at most 449.5 ps) | release-1.5, `make checks-clock` |
+| Flat timing | 15 of 16: setup -5.1 ps at SS from `dma_ready` to the scheduler's `slot_state[7]`, which sign-off passes (see the open items); hold +15.7 ps at SS and +2.2 ps at FF in both modes | release-1.5, `make checks-flat-timing` |
+| Project checks | lane table 36 of 36 (spread at most 1.9 ps); reset 14 of 14; SLVT 5.6% of the top's cells; layout passes (channels at most 12.00 um, lane 58.9%); density fails on one of 24 regions, an SRAM gap at 58.0% against 55%; scan traced all 25,486 flops, and its shift simulation of the top had reached cycle 2,500 of 3,250 when this was written; `make checks-fail` not run | release-1.5, `make checks` |
+| Hand-off | `make handoff`, `handoff-check` and `handoff-check-fail` pass on both levels' final databases | release-1.5 |
+
 ## Open items
 
-- **Run release-1.4's top is not signed off.** Its sign-off failed two
-  checks. Crossings: the scan reorder ended chain 4 on
-  `u_ahb.u_sync.meta[0]_reg`, a synchronizer's first stage; commit 1f6c24e
-  keeps it from doing so, which rebuilds the top from its clock stage.
-  Slack: setup -12.7 ps at SS on 5 endpoints, from `dma_ready` through the
-  readout's load enable and its buffer tree, where one stage of wire takes
-  107 ps, and hold -0.004 ps at FF on one endpoint, since the top's ECO
-  keeps no hold margin. No `--record` run has been kept, so the top's rows
-  of runs/signoff.csv are still release 1.2's.
-- **core_clk skew at 5% OCV misses its limit**: 117.2 ps against 100 ps in
-  run release-1.4 (listed in signoff/pending). The worst pair is a bank's
-  result register, which the tree aims 40 ps late for the setup of the
-  saturating add, against an alignment entry, and the two share only the
-  root buffer. Meeting 100 ps needs less useful skew there or a shorter
-  unshared tree, and no run has tried either.
-- `make checks` has not run whole on run release-1.4: only the clock check,
-  the flat timing and the reset check (on the RTL and the synthesized
-  netlists) ran. `make checks-fail` has not run on its data.
-- The hand-off views and the integration notes' figures are release 1.2's.
+- **Run release-1.5's top is not signed off.** Its sign-off failed the
+  clocks check: the ECO's `dma_ready` clock step put the `dma_data`
+  registers 48.9 ps after the core_clk registers' mean at SS, against
+  44.4 ps, and its BUFx2 delay cells left 66.6 ps of clock slew at their
+  pins at TT, against 60 ps. Commit 64db3ae uses a BUFx4f cell and leaves
+  the registers as routed unless the latest, 20 ps later, stays within
+  35 ps of the mean; on run release-1.5's routed top it leaves them. The
+  top's ECO must run again with it (about 70 minutes on this machine),
+  then the final stage, sign-off with `--record` and `--release`, and the
+  checks. The top's rows of runs/signoff.csv are still release 1.2's.
+- **core_clk skew at 5% OCV misses its limit**: 116.2 ps against 100 ps in
+  run release-1.5 (117.2 ps in run release-1.4; listed in signoff/pending).
+  The worst pair shares only the root buffer: a late register (a bank's
+  result register, aimed 40 ps late for the saturating add, in run
+  release-1.4; a `dma_data` register behind the ECO's delay cell in run
+  release-1.5) against an alignment entry. Meeting 100 ps needs less useful
+  skew or a shorter unshared tree, and no run has tried either.
+- The flat timing check counts the port budgets from the register nearest
+  the mean of every `core_clk` register, the lanes' included, while
+  sign-off and the integration notes count them from the mean of the top's
+  own registers. In run release-1.5 the two reference registers are
+  clocked at 407.4 ps and 396.8 ps at SS, so the flat check reads the
+  paths from `dma_ready` 10.6 ps later and fails one by 5.1 ps that
+  sign-off passes. The flat check has not been changed.
+- **The top's density check fails** on run release-1.5's clock stage: the
+  sixth gap of the second macro row, between two SRAMs, holds its cells at
+  58.0% against 55% (23 of 24 regions pass; 24 of 24 in run release-1.2).
+  The cause has not been traced. `make checks-fail` did not run on this
+  run's data.
+- The hand-off views in build/handoff are written from run release-1.5,
+  whose top is not signed off; the integration notes' figures are release
+  1.2's, except the skew.
 - The flow's output budgets now follow sign-off's within 0.9 ps: in run
   release-1.3 the flow's final database read `dma_slot[1]` at 38.5 ps and
   sign-off at 39.3 ps (run release-1.2: 7.8 ps or more against 0.5 ps).
@@ -201,16 +237,17 @@ folder (runs/release-1.4.rst).
   and about -6 ps in run top-route-ninth. A rebuild of the top can differ
   from the release after global routing, and its ECO can then end
   differently.
-- The ECO's clock step reads the routed clock only once. It cannot mend a
-  register whose leaf is shared with registers that are not late, and it
-  never raises early registers.
+- The ECO's clock steps read the routed clock only once. The balance step
+  cannot mend a register whose leaf is shared with registers that are not
+  late, and only the `dma_ready` step raises registers, by one delay cell.
 - The ECO stage's full route, for an incremental route that leaves
   markers, has not yet run on any database.
-- The top's balanced tree spreads its sinks over 25.8 ps in shift mode
-  before routing, 0.8 ps over the plan's budget of 25 ps (run
-  release-1.2, as in run top-route-eleventh).
+- The top's balanced tree spread its sinks over 25.8 ps in shift mode
+  before routing in run release-1.2, 0.8 ps over the plan's budget of
+  25 ps; in run release-1.5 the balance's last round spread them over
+  20.4 ps (491.2 to 511.6 ps), which meets it.
 - The `make signoff` target itself has not been run. In release 1.2 and
-  runs release-1.3 and release-1.4 its stages and its sign-off and check
+  runs release-1.3 to release-1.5 its stages and its sign-off and check
   commands were run one by one.
 
 ## Using it
