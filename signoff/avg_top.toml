@@ -69,6 +69,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops and stitches the chains through the lanes after synthesis"
 
+# Registers that synthesis merged into equal registers of other modules
+[[retimed]]
+registers = ["u_accum.take_valid", "u_accum.capture_valid", "u_accum.bank[0].u_bank.point_valid", "u_accum.bank[0].u_bank.point_index[0]", "u_accum.bank[0].u_bank.point_index[1]", "u_accum.bank[0].u_bank.point_slot", "u_accum.u_readout.history_bank[2]"]
+reason = "flat synthesis merged registers of equal next state across modules and kept one name for each pair: the readout's history_valid[1] to [3] serve point_valid, take_valid and capture_valid, its history_bank[0] and [1] serve point_index[0] and [1], broadcast_index[2] serves history_bank[2], and the scheduler's done_slot serves point_slot; the RTL reader names three of them by the nets of bank 0's inputs"
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
