@@ -65,7 +65,9 @@ for level in "$@"; do
     head -5 "$out/compile.log"
     continue
   fi
-  timeout "${CHECK_TIMEOUT:-3600}" vvp -n "$out/sim.vvp" 2>&1 | tee "$out/sim.log" | grep --line-buffered "^scan_shift: cycle"
+  # The top's shift through about 3,200 flops a chain takes over an hour in Icarus
+  # on this machine (3,785 s in run release-1.6), so its time-out is two hours.
+  timeout "${CHECK_SIM_TIMEOUT:-7200}" vvp -n "$out/sim.vvp" 2>&1 | tee "$out/sim.log" | grep --line-buffered "^scan_shift: cycle"
   status=${PIPESTATUS[0]}
   tally "$out/sim.log"
   if [ "$status" -ne 0 ] || ! grep -q "^scan_shift: simulation complete$" "$out/sim.log"; then
