@@ -10,16 +10,18 @@ connect, time and test it. The ports and their behaviour are specified in
 *Taaffeite-AVG interface*, and the reasons for the sizes below in
 *Taaffeite-AVG plan*.
 
-Both levels are signed off. The figures below come from release 1.2 (run
-release-1.2 in the project's runs table), which built both levels from an
-empty build folder. The lane and the top gave SIGNOFF PASS, also under the
-release bars. The lane's layout and views are identical to those of run
-release-1.0. The open items are listed at the end. These notes describe
-release 1.2. The changes after it (the lane's chain ending on
-``core_clk``, the top's lane reset exceptions, the resets asserted straight
-from the core reset synchronizer) are built in run release-1.4, whose top
-is not yet signed off. Where a figure below comes from that run, it says
-so.
+These notes describe release 1.6. Its lane is the one built in run
+release-1.4 of the project's runs table. Its top was built in run
+release-1.6 from the synthesis, floorplan and placement of run release-1.4
+and the clock stage and route of run release-1.5, with the ECO and final
+stages run again. Lane figures below come from run release-1.4 and top
+figures from run release-1.6, and each table or paragraph names its run.
+
+Both levels are signed off. The lane and the top gave SIGNOFF PASS, also
+under the release bars, and sign-off's DRC ran on the 184 of the top's 920
+windows that it samples. In sign-off the top meets setup by 6.3 ps at SS
+and hold by 1.7 ps at FF, and the lane by 6.3 ps and 12.6 ps. Three of the
+project's own checks miss their targets (`Open items`_).
 
 Hand-off views
 --------------
@@ -31,7 +33,10 @@ build/handoff, with a ``manifest.csv`` that names every file, its level, its
 mode or corner, the database it came from and the commit (with a note when
 the working tree held changes). The views are build outputs and are never
 committed. ``HANDOFF_LANE_DIR`` and ``HANDOFF_TOP_DIR`` point the target at
-other final databases, and ``HANDOFF_OUT`` at another output folder.
+other final databases, and ``HANDOFF_OUT`` at another output folder. The
+views of release 1.6 were written from the final databases of runs
+release-1.4 (lane) and release-1.6 (top), and ``make handoff-check`` and
+``make handoff-check-fail`` both passed on them.
 
 .. list-table::
    :header-rows: 1
@@ -189,17 +194,18 @@ converter lanes are timed at the pins against their own forwarded clock.
 Every input is timed with a BUFx4 driver and every output with a 5 fF load.
 The pulse programmer and the DMA engine are balanced to the mean
 ``core_clk`` arrival over the top's own ``core_clk`` registers, which is
-376.1 ps at SS in run release-1.2 as sign-off measures it. That figure
+370.1 ps at SS in run release-1.6 as sign-off measures it. That figure
 counts from the clock source through the BUFx4 driving cell that the
 constraints put on every input, about 21 ps at SS. The block's 174
-``core_clk`` port registers lie within 16.6 ps of it (44.4 ps allowed).
-Counted from the ``core_clk`` pin with no driving cell, as the timing
-models count, the same mean is 354.9 ps (``avg_top_insertion.txt``), so
-the registers behind your pulse programmer and DMA engine must be clocked
-about 355 ps after the edge at the block's ``core_clk`` pin. The AHB-Lite
-master is balanced in the same way to the mean ``hclk`` arrival, 461.0 ps
-at SS with the driving cell, and the 81 ``hclk`` port registers lie within
-8.2 ps of it. The lane's own file gives the lane's mean (125.2 ps).
+``core_clk`` port registers lie within 19.2 ps of it (44.4 ps allowed).
+Counted from the ``core_clk`` pin with no driving cell, as the timing models
+count, the same mean is 349.4 ps (``avg_top_insertion.txt``), so the
+registers behind your pulse programmer and DMA engine must be clocked about
+350 ps after the edge at the block's ``core_clk`` pin. The AHB-Lite master
+is balanced in the same way to the mean ``hclk`` arrival, 451.8 ps at SS
+with the driving cell, and the 81 ``hclk`` port registers lie within 6.3 ps
+of it. The lane's own file gives the lane's mean (123.1 ps, run
+release-1.4).
 
 Timing models
 ~~~~~~~~~~~~~
@@ -221,9 +227,9 @@ covers the model's interpolation over the load on its outputs. The check
 judges the nominal arcs and shows the derated ones. ``make
 handoff-check-fail`` writes the SS model again with the driving cell left on
 every clock port and must see the check fail. The figures below are from
-run release-1.2.
+run release-1.6.
 
-.. list-table:: Top model against the top's own timing at SS (run release-1.2, ps)
+.. list-table:: Top model against the top's own timing at SS (run release-1.6, ps)
    :header-rows: 1
 
    * - Group
@@ -234,80 +240,80 @@ run release-1.2.
      - Margin to keep
    * - Pulse programmer
      - Setup
-     - -129.3
-     - -129.3
-     - -101.5
-     - 27.8
+     - -103.3
+     - -103.4
+     - -76.9
+     - 26.5
    * - Pulse programmer
      - Hold
-     - 202.6
-     - 202.6
-     - 228.4
-     - 25.8
+     - 237.2
+     - 237.2
+     - 260.3
+     - 23.1
    * - ``dma_ready``
      - Setup
-     - 61.7
-     - 61.7
-     - 97.5
-     - 35.8
+     - 88.1
+     - 88.1
+     - 126.1
+     - 38.0
    * - ``dma_ready``
      - Hold
-     - 219.6
-     - 219.6
-     - 245.1
-     - 25.4
+     - 216.9
+     - 216.9
+     - 243.0
+     - 26.1
    * - DMA outputs
      - Clock to output, late
-     - 760.3
-     - 759.9
-     - 797.9
+     - 726.2
+     - 725.9
+     - 762.5
      - 0.3
    * - DMA outputs
      - Clock to output, early (hold)
-     - 470.2
-     - 491.2
-     - 446.7
-     - 19.9
+     - 470.4
+     - 489.3
+     - 446.9
+     - 17.9
    * - AHB-Lite inputs
      - Setup
-     - 10.1
-     - 10.1
-     - 43.2
-     - 33.1
+     - 43.8
+     - 43.8
+     - 77.7
+     - 33.9
    * - AHB-Lite inputs
      - Hold
-     - 306.9
-     - 306.9
-     - 336.4
-     - 29.5
+     - 305.1
+     - 305.1
+     - 334.5
+     - 29.3
    * - AHB-Lite outputs
      - Clock to output, late
-     - 851.7
-     - 850.6
-     - 893.2
-     - 1.1
+     - 778.8
+     - 777.6
+     - 817.7
+     - 1.3
    * - AHB-Lite outputs
      - Clock to output, early (hold)
-     - 706.3
-     - 735.4
-     - 670.9
-     - 27.7
+     - 691.7
+     - 720.6
+     - 657.1
+     - 27.5
    * - Converter lane, each of eight
      - Setup
-     - 187.7
-     - 187.7
-     - 198.8
+     - 188.4
+     - 188.4
+     - 199.5
      - 11.1
    * - Converter lane, each of eight
      - Hold
-     - -112.6
-     - -112.6
-     - -104.3
+     - -113.0
+     - -113.0
+     - -104.7
      - 8.3
 
 The model's column is read without derates, and the derated column of the
 outputs adds 5% to the model's clock-to-output arcs as your chip timing
-will. All 24 judged arcs lie within 1.0 ps of the top's nominal timing. The
+will. All 24 judged arcs lie within 1.2 ps of the top's nominal timing. The
 early clock to output is shown but not judged, because the model has one
 clock-to-output arc for each output, the late one, which also serves hold.
 The margin is the amount by which the model is optimistic against the
@@ -315,22 +321,24 @@ derated timing that sign-off reads, and you must keep it as extra setup or
 hold on that group when you time the chip with the model. The converter
 lanes need 11.1 ps of setup and 8.3 ps of hold, the derates of the two
 delay cells in front of each lane pin; the rest of their paths runs inside
-the lanes, whose own models carry no derates either. The delay cells move
-the window in which the converter's data must be valid at the block's pins
-145 to 180 ps earlier than the lane pins alone need it (release 1.0 had a
-setup arc of 7.8 ps and a hold arc of 32.0 ps). The budget of `Ports and
+the lanes, whose own models carry no derates either. The lane rows give the
+most demanding of the eight lanes, which differ by 0.3 ps at most. The
+delay cells move the window in which the converter's data must be valid at
+the block's pins about 150 to 185 ps earlier than the lane's own pins need
+it, since the lane's SS model of run release-1.4 has a setup arc of 2.2 ps
+and a hold arc of 39.4 ps at those pins. The budget of `Ports and
 budgets`_, data valid from 280 ps before to 280 ps after each edge, still
-covers it, with 54.2 ps of capture setup slack at SS (`Lane table`_).
+covers it, with 53.5 ps of capture setup slack at SS (`Lane table`_).
 
-At FF, where hold is signed off, all 24 judged arcs again lie within 0.9 ps
-of the top's nominal timing, and the margins are smaller: 15.1 ps of hold on
-the pulse programmer, 15.1 ps on ``dma_ready``, 17.3 ps on the AHB-Lite
-inputs, 4.2 ps on the converter lanes, and 9.3 ps and 12.3 ps of output hold
+At FF, where hold is signed off, all 24 judged arcs again lie within 1.0 ps
+of the top's nominal timing, and the margins are smaller: 15.5 ps of hold on
+the pulse programmer, 16.0 ps on ``dma_ready``, 17.4 ps on the AHB-Lite
+inputs, 4.2 ps on the converter lanes, and 8.9 ps and 12.6 ps of output hold
 on the DMA and AHB-Lite outputs.
 
 With the driving cell left on the clock ports, the SS check fails on all 24
-arcs. The ``core_clk`` and ``hclk`` arcs move by 18.0 to 48.1 ps, and the
-``rx_fclk`` arcs by 5.7 to 6.4 ps.
+judged arcs. The ``core_clk`` and ``hclk`` arcs move by 17.9 to 20.9 ps, and
+the ``rx_fclk`` arcs by 5.7 to 6.4 ps.
 
 Clocks
 ------
@@ -346,39 +354,41 @@ Clocks
    * - ``core_clk``
      - 888.9 ps
      - North edge, centre
-     - 376.1 ps mean over its registers; 452.2 ps at most over
+     - 370.1 ps mean over its registers; 445.1 ps at most over
        23,528 sinks, flat with derates
-     - Port skew 16.6 ps (44.4 ps allowed); flat skew at 5% OCV 116.2 ps
-       in run release-1.5, which misses the 100 ps allowed
+     - Port skew 19.2 ps (44.4 ps allowed); flat skew at 5% OCV 111.8 ps,
+       which misses the 100 ps allowed
    * - ``rx_fclk[k]``
      - 888.9 ps, any phase
      - South edge, below lane k
-     - 67.7 to 80.2 ps at the capture flops (39.6 to 46.7 ps at FF)
-     - Capture spread at most 1.8 ps at SS and 1.2 ps at FF
+     - 67.3 to 79.9 ps at the capture flops (39.4 to 46.5 ps at FF)
+     - Capture spread at most 1.9 ps at SS and 1.2 ps at FF
    * - ``hclk``
      - 2.5 ns
      - East edge
-     - 461.0 ps mean over its registers
-     - Port skew 8.2 ps (125 ps allowed)
+     - 451.8 ps mean over its registers
+     - Port skew 6.3 ps (125 ps allowed)
    * - ``scan_clk``
      - 10 ns, shift only
      - West edge
-     - 473.2 ps mean over the 10,774 top registers in shift mode
-     - Port skew 45.7 ps (500 ps allowed)
+     - 464.5 ps mean over the 10,774 top registers in shift mode
+     - Port skew 44.8 ps (500 ps allowed)
 
-Every other figure is from run release-1.2 at SS. The flat skew is the
-worst pair's late arrival less the other's early arrival, less the credit
-for the path that the two share. Taken midway between early and late, where
-the derates cancel, it is 73.3 ps in run release-1.5 (73.7 ps in run
-release-1.2). Clock
-slew is at most 44.0 ps at TT on the top's register clock pins, against
-60 ps.
+The figures are from run release-1.6, at SS unless a corner is named. The
+flat skew is the worst pair's late arrival less the other's early arrival,
+less the credit for the path that the two share. Taken midway between early
+and late, where the derates cancel, it is 69.0 ps. Clock slew is at most
+47.2 ps at TT on the top's register clock pins, against 60 ps.
 
 The four functional clocks are asynchronous to each other. Each
 ``rx_fclk[k]`` shares the reference of ``core_clk`` but has an unknown
 phase, so it is asynchronous to ``core_clk`` and to the other seven. You
 must not constrain any path between them. Each lane crosses to ``core_clk``
-through its own FIFO with synchronized Gray pointers.
+through its own FIFO with synchronized Gray pointers. Inside the block, the
+one exception at the top between ``core_clk`` and the ``rx_fclk`` clocks
+covers the lanes' reset. It bounds the paths from the lanes' reset flops and
+the core reset synchronizer to ``rx_fclk*`` only, to one period, with
+removal dropped because each lane synchronizes the release.
 
 ``scan_mode`` drives a clock mux at the roots of ``core_clk`` and ``hclk``
 that selects ``scan_clk``. Inside each lane a second mux replaces
@@ -413,26 +423,25 @@ drops add.
    * - Inside a lane
      - 1%
      - 6.3 mV
-     - 0.32% on ``VSS``, 0.26% on ``VDD``
+     - 0.30% on ``VSS``, 0.26% on ``VDD`` (run release-1.4)
    * - Top, pins to lane and SRAM pins
      - 2%
      - 12.6 mV
-     - 0.96% on ``VSS``, 1.09% on ``VDD``, lanes included
+     - 1.08% on ``VSS``, 0.80% on ``VDD``, lanes included (run
+       release-1.6)
    * - Your grid, to the block's pins
      - none left
      -
      -
 
 Sign-off solves the drop at TT (0.7 V) with the sustained workload's power,
-so the measured figures are shares of 0.7 V. Both come from run
-release-1.2, whose lane repeats that of run release-1.0. The drop map of
-each of the top's nets is in the record of run release-1.2.
+so the measured figures are shares of 0.7 V.
 
-In the sustained workload the block draws 234.0 mW at TT (run
-release-1.2). The eight lanes take 117.8 mW (14.73 mW each, from the
-lane's own sign-off), the top's cells and the SRAMs' Liberty power 76.2 mW, and a
-further 2.5 mW is assumed for each of the sixteen SRAMs (40 mW). The SRAM
-figures are estimates, not measurements.
+In the sustained workload the block draws 234.2 mW at TT (run
+release-1.6). The eight lanes take 117.8 mW (14.72 mW each, from the lane's
+own sign-off in run release-1.4), the top's cells and the SRAMs' Liberty
+power 76.4 mW, and a further 2.5 mW is assumed for each of the sixteen SRAMs
+(40 mW). The SRAM figures are estimates, not measurements.
 
 Scan
 ----
@@ -452,11 +461,15 @@ Scan
      - Chain k, which passes through lane k
 
 There are eight chains. Each holds 3,185 or 3,186 flops, its lane's 1,839
-included, and one or two lockup latches, placed wherever the chain passes
-from one clock tree to another. The flops are SDFH cells with only an
-inverted output, so every chain inverts each bit once per flop. Every chain
-shifted intact through the routed netlists of both levels in run
-release-1.2.
+included, and two or three lockup latches, placed wherever the chain passes
+from one clock tree to another. Inside a lane the chain starts and ends on
+``core_clk`` registers, and the lane's ``rx_fclk`` registers lie between two
+lockup latches. The lane's timing model therefore gives ``scan_out`` an arc
+from the lane's ``core_clk`` pin, which carries ``scan_clk`` in shift mode.
+The flops are SDFH cells with only an inverted output, so every chain
+inverts each bit once per flop. Every chain shifted intact through the
+routed netlists of both levels in the project's scan check on run
+release-1.6.
 
 To enter scan mode, you stop your functional traffic, set ``scan_mode`` to
 1 while ``scan_en`` is 0, and then start ``scan_clk``. You shift with
@@ -489,15 +502,21 @@ alone is given in *Taaffeite-AVG interface*, section Resets. In short:
      - Effect
    * - ``core_rst_n``
      - Core domain, lanes' core and rx sides, all slots empty, counters 0.
-       ``dma_valid`` is 0 from the first edge that samples ``core_rst_n``
-       low, and triggers are ignored until release. AHB accesses to core
-       registers get ERROR.
+       The core reset synchronizer asserts the resets of the core domain,
+       the crossing and each lane straight from its output, beside their
+       registered copies, so ``dma_valid`` is 0 from the first edge that
+       samples ``core_rst_n`` low. Triggers are ignored until release. AHB
+       accesses to core registers get ERROR.
    * - ``hresetn``
      - AHB side only. Core registers keep their values. A transfer in flight
        is not answered, and a write already passed to the core lands whole.
    * - A lane's rx side
      - Has no reset port of its own. It follows ``core_rst_n`` through the
        lane's synchronizer.
+
+In the project's four-state reset check on run release-1.6, ``dma_valid``,
+``dma_last``, ``dma_slot``, ``hreadyout`` and ``hresp`` are known in every
+simulated cycle after reset, on the RTL and on the synthesized netlists.
 
 Estimates resting on the SRAM's typical view
 --------------------------------------------
@@ -519,9 +538,10 @@ data-to-clock arrival late and early (the lane's skew, limited to 40 ps by
 the specification), the skew of ``rx_fclk`` across them and the range of
 ``rx_fclk`` insertion to them. The table is generated by ``make
 handoff-lane-table`` from the lane table check of ``make checks`` on run
-release-1.2. Every row meets the lane targets.
+release-1.6, in which all 36 checks passed. Every row meets the lane
+targets.
 
-.. Generated by flow/handoff/lane_table.py from build/checks/lane_table.csv, run release-1.2
+.. Generated by flow/handoff/lane_table.py from build/checks/lane_table.csv, run release-1.6
 
 .. list-table::
    :header-rows: 1
@@ -536,152 +556,157 @@ release-1.2. Every row meets the lane targets.
      - rx_fclk insertion (ps)
    * - ``lane[0].u_lane``
      - SS
-     - 54.2
-     - 365.6
-     - 1.2
-     - 1.4
-     - 0.8
-     - 67.7 to 80.2
+     - 53.6
+     - 366.1
+     - 1.3
+     - 1.6
+     - 0.7
+     - 67.3 to 79.8
    * - ``lane[1].u_lane``
      - SS
-     - 54.2
-     - 365.5
+     - 53.6
+     - 366.0
      - 1.2
-     - 1.3
-     - 0.8
-     - 67.7 to 80.2
+     - 1.4
+     - 0.7
+     - 67.3 to 79.9
    * - ``lane[2].u_lane``
      - SS
-     - 54.2
-     - 365.7
-     - 1.5
-     - 1.8
-     - 0.8
-     - 67.7 to 80.2
+     - 53.6
+     - 366.2
+     - 1.6
+     - 1.9
+     - 0.7
+     - 67.3 to 79.9
    * - ``lane[3].u_lane``
      - SS
-     - 54.2
-     - 365.4
-     - 1.2
-     - 1.4
-     - 0.8
-     - 67.7 to 80.2
-   * - ``lane[4].u_lane``
-     - SS
-     - 54.2
-     - 365.4
-     - 1.3
-     - 1.4
-     - 0.8
-     - 67.7 to 80.2
-   * - ``lane[5].u_lane``
-     - SS
-     - 54.3
-     - 365.8
+     - 53.6
+     - 366.0
      - 1.4
      - 1.6
-     - 0.8
-     - 67.7 to 80.2
+     - 0.7
+     - 67.3 to 79.8
+   * - ``lane[4].u_lane``
+     - SS
+     - 53.6
+     - 366.0
+     - 1.4
+     - 1.6
+     - 0.7
+     - 67.3 to 79.8
+   * - ``lane[5].u_lane``
+     - SS
+     - 53.7
+     - 366.4
+     - 1.5
+     - 1.7
+     - 0.7
+     - 67.3 to 79.8
    * - ``lane[6].u_lane``
      - SS
-     - 54.1
-     - 365.4
+     - 53.5
+     - 366.0
+     - 1.4
+     - 1.6
+     - 0.7
+     - 67.3 to 79.8
+   * - ``lane[7].u_lane``
+     - SS
+     - 53.6
+     - 366.0
      - 1.2
      - 1.4
-     - 0.8
-     - 67.7 to 80.2
-   * - ``lane[7].u_lane``
-     - SS
-     - 54.2
-     - 365.4
-     - 1.2
-     - 1.3
-     - 0.8
-     - 67.7 to 80.2
+     - 0.7
+     - 67.3 to 79.8
    * - ``lane[0].u_lane``
      - FF
-     - 171.4
-     - 312.1
-     - 0.9
-     - 1.1
+     - 171.0
+     - 312.4
+     - 1.0
+     - 1.2
      - 0.8
-     - 39.6 to 46.7
+     - 39.4 to 46.5
    * - ``lane[1].u_lane``
      - FF
-     - 171.4
-     - 312.0
+     - 171.0
+     - 312.4
+     - 0.9
+     - 1.1
      - 0.8
-     - 1.0
-     - 0.8
-     - 39.6 to 46.7
+     - 39.4 to 46.5
    * - ``lane[2].u_lane``
      - FF
-     - 171.3
-     - 312.1
+     - 171.0
+     - 312.5
      - 1.1
      - 1.2
      - 0.8
-     - 39.6 to 46.7
+     - 39.4 to 46.5
    * - ``lane[3].u_lane``
      - FF
-     - 171.4
-     - 312.0
-     - 0.9
-     - 1.1
-     - 0.8
-     - 39.6 to 46.7
-   * - ``lane[4].u_lane``
-     - FF
-     - 171.4
-     - 312.0
-     - 0.9
-     - 1.1
-     - 0.8
-     - 39.6 to 46.7
-   * - ``lane[5].u_lane``
-     - FF
-     - 171.4
-     - 312.2
+     - 171.0
+     - 312.4
      - 1.0
      - 1.2
      - 0.8
-     - 39.6 to 46.7
+     - 39.4 to 46.5
+   * - ``lane[4].u_lane``
+     - FF
+     - 171.0
+     - 312.4
+     - 1.0
+     - 1.1
+     - 0.8
+     - 39.4 to 46.5
+   * - ``lane[5].u_lane``
+     - FF
+     - 171.1
+     - 312.5
+     - 1.0
+     - 1.2
+     - 0.8
+     - 39.4 to 46.5
    * - ``lane[6].u_lane``
      - FF
-     - 171.3
-     - 312.0
+     - 171.0
+     - 312.4
+     - 1.0
+     - 1.2
+     - 0.8
+     - 39.4 to 46.5
+   * - ``lane[7].u_lane``
+     - FF
+     - 171.0
+     - 312.4
      - 0.9
      - 1.1
      - 0.8
-     - 39.6 to 46.7
-   * - ``lane[7].u_lane``
-     - FF
-     - 171.3
-     - 312.0
-     - 0.8
-     - 1.0
-     - 0.8
-     - 39.6 to 46.7
+     - 39.4 to 46.5
 
 Open items
 ----------
 
-* The ``core_clk`` skew at 5% OCV is 116.2 ps (run release-1.5) against the
-  100 ps allowed, which it does not meet. Its nominal part is 73.3 ps, and
-  the worst pair's late register is a ``dma_data`` register that the ECO
-  clocked one delay cell later (in run release-1.4, 117.2 ps, with a bank
-  result register aimed 40 ps late). The top of run release-1.5 is not
-  signed off: its ``dma_data`` registers stand 48.9 ps after the
-  registers' mean at SS, against the 44.4 ps allowed.
+The first three items are the misses, and each is listed as pending in the
+project's sign-off configuration.
 
-* The top's output setup has only 0.5 ps to spare at SS, on ``dma_data[32]``
-  against the 445 ps budget of the DMA outputs.
-* The ``core_clk`` port skew passes with 27.8 ps to spare at SS (16.6 ps
-  against 44.4 ps). It is 21.2 ps at TT and 24.4 ps at FF.
-* The lanes' ``scan_out`` is timed in the lane's model from ``rx_fclk``, so
-  the eight links from a lane's chain end to the next top register have no
-  shift-mode launch at the top. Their functional timing bounds them to one
-  period. In the design after release 1.2 the lane's chain ends on a
-  ``core_clk`` register (run release-1.3), but no hand-off views have been
-  written from it yet.
+* The ``core_clk`` skew at 5% OCV is 111.8 ps against the 100 ps allowed.
+  Its nominal part is 69.0 ps. The worst pair is bank 2's
+  ``result_address[2]`` register (445.1 ps late), which the tree aims 40 ps
+  late on purpose, against ``u_align.lane[7].entry[7].word[33]`` (321.9 ps
+  early). The two share only the root buffer, which gives 11.4 ps of credit.
+* Flat timing passes 15 of its 16 checks. It misses functional setup at SS
+  by 5.0 ps on a path from ``dma_ready`` to the scheduler's
+  ``slot_state[7]``, which sign-off passes at +6.3 ps. The two differ in the
+  register that the port budgets are counted from. The flat run takes the
+  register nearest the mean of every ``core_clk`` register, the lanes'
+  included (lane 1's ``u_fir_i.products_held[47]``, 407.3 ps late at SS).
+  Sign-off and these notes take the register nearest the mean of the top's
+  own registers (bank 6's ``last_data[36]``, 396.0 ps late), which is 11.3 ps
+  earlier. Flat hold passes in both modes, by 17.8 ps at SS and 1.7 ps at
+  FF.
+* The top's density check fails on one of its 24 regions. The gap between
+  two SRAMs of the second macro row at x = 119.0 to 131.0 um holds its cells
+  at 58.0% against 55%, because the ``core_clk`` root buffers, 136 leaf
+  buffers and 44 of the tree builder's balance loads sit there, against 52
+  to 62 leaf buffers in the other gaps.
 * The timing models carry no on-chip variation (`Timing models`_).

@@ -856,12 +856,12 @@ between its early and late arrival and is reported beside it.
      - Note
    * - Inside a lane
      - 190
-     - 125.2
-     - The lane's slow view
+     - 123.1
+     - The lane's slow view (run release-1.4)
    * - Top sinks, shift mode
      -
      - 491.2 to 511.6
-     - Lanes at pin plus 125.2, result registers less 40, balance rounds done
+     - Lanes at pin plus 123.1, result registers less 40, balance rounds done
    * - hclk sinks, shift mode
      -
      - 496.7 to 505.4
@@ -872,46 +872,45 @@ between its early and late arrival and is reported beside it.
      - Latest to earliest sink, midway arrivals
    * - Skew, total
      - 100
-     - 116.2
+     - 111.8
      - Flat, 5% OCV with the common path's credit removed. Misses the
-       budget by 16.2 ps (73.3 ps nominal)
+       budget by 11.8 ps (69.0 ps nominal)
    * - Insertion, latest late
      - 595
-     - 449.5
-     - Flat, a ``dma_data`` register behind the ECO's delay cell
+     - 445.1
+     - Flat, a bank's result register, which the tree aims 40 ps late
    * - Port registers, core_clk
      - 44.4
-     - 48.9
-     - Sign-off's port skew at SS, against the mean of all core_clk
-       registers: fails, on the ``dma_data`` registers behind the ECO's
-       delay cells (16.6 ps in run release-1.2)
+     - 19.2
+     - Sign-off's port skew at SS, against the mean of the top's
+       core_clk registers
 
-The shift-mode rows come from the clock stage of run release-1.5, at SS
-with propagated clocks on placement parasitics, before routing. In run
-release-1.2 the same stage spread the top's sinks over 25.8 ps. They are the balance routine's
+The shift-mode rows come from the clock stage of run release-1.5, on which
+run release-1.6 builds, at SS with propagated clocks on placement
+parasitics, before routing. They are the balance routine's
 figures after its last round, where ``scan_clk`` reaches every sink of both
 trees. The balance counts each bank's result registers 40 ps early, because
 the tree aims them that much after the others for the setup of their
 saturating add (the reason is given in the top's clock stage).
 
 The total skew and the insertion come from the flat check on the routed
-top and lane of run release-1.5, and the port registers' figure from its
-sign-off. The worst pair is ``u_accum.u_readout.dma_data[25]`` (449.5 ps
-late), which the ECO clocked one delay cell later for ``dma_ready``'s
-setup, and an entry of ``u_align.lane[7]`` (321.9 ps early), which share
-only the root buffer (11.4 ps of credit), so the skew does not meet
-100 ps. The 5% derates on 356.7 ps of unshared branch on the late side
-and 240.5 ps on the early side add 42.9 ps to the 73.3 ps of nominal
-skew. In run release-1.4 the worst pair was bank 2's
-``result_address[2]`` register, which the tree aims 40 ps late, at
-117.2 ps (75.7 ps nominal). In run release-1.2 the nominal skew was
-73.7 ps, and the skew at 5% OCV was not measured. Routing moves some leaves far from their
+top and lane of run release-1.6, and the port registers' figure from its
+sign-off. The worst pair is bank 2's ``result_address[2]`` register
+(445.1 ps late), which the tree aims 40 ps late for the setup of the
+saturating add, and an entry of ``u_align.lane[7]`` (321.9 ps early). They
+share only the root buffer (11.4 ps of credit). The 5% derates on 352.3 ps
+of unshared branch on the late side and 240.5 ps on the early side add
+42.8 ps to the 69.0 ps of nominal skew, so the skew does not meet 100 ps.
+Meeting it needs less useful skew or a shorter unshared tree, and no run has
+tried either. Routing moves some leaves far from their
 estimate. In run release-1.2 the scheduler's ``slot_count`` registers and the
 readout's ``dma_slot`` registers came out up to 65.0 ps after the mean of
 the core_clk registers. The functional ECO therefore takes the balance's
 delay buffers out above registers that end up more than 20 ps late, where
-every register below the buffer is late, and 14 came out. The port
-registers then lay within 16.6 ps of the mean. The figures are estimates,
+every register below the buffer is late. In run release-1.2, 14 came out
+and the port registers then lay within 16.6 ps of the mean. In run
+release-1.6 none was late enough: after routing, the 174 port registers lay
+from -9.9 to +19.3 ps of the mean of 370.0 ps. The figures are estimates,
 because the SRAM has a typical view only. Once the cells from the clock
 ports to the test clock muxes were resized, the sinks' mean arrival in
 shift mode fell from 537.3 ps to 436.0 ps (run top-route-third).
@@ -1254,12 +1253,9 @@ new arrivals:
    pass repairs hold without guarding setup and would otherwise buffer the
    port itself, and the latest of those registers, 20 ps later, stays
    within 35 ps of the registers' mean at SS, under sign-off's port skew
-   limit of 44.4 ps. In run release-1.5 the step used a BUFx2 SLVT cell
-   and had no such limit: it took ``dma_ready``'s setup from -5.0 ps to
-   +5.8 ps at SS before the repairs, but left ``dma_data`` registers
-   48.9 ps after the mean and their clock slew at 66.6 ps at TT, and
-   sign-off's clocks check failed. The BUFx4f cell and the limit have not
-   been built yet.
+   limit of 44.4 ps. In run release-1.6 the latest of them stood at
+   +19.3 ps, so the step left their clock as routed, and the repairs and
+   the Vt swap met ``dma_ready``'s setup instead.
 
 When nothing is under its margins, a pass copies its input database and
 parasitics through, which takes two to three minutes on the lane, and says

@@ -549,3 +549,13 @@ without macros, as OpenROAD reports it after the stage.
      - 0 (router), DRC passed
      - not read
      - `Release 1.5 <release-1.5.rst>`_
+   * - release-1.6
+     - avg_top
+     - rebuilt from its ECO stage with the dma_ready clock step held under the port skew limit, which left the routed clock as it was; SIGNOFF PASS after the merged registers were listed under [[retimed]] (the first sign-off failed rtl)
+     - +6.3 (sign-off)
+     - 0 (sign-off)
+     - +1.7 (sign-off)
+     - 0
+     - 0 (router), DRC passed on 184 of 920 windows
+     - 7,634 (sign-off)
+     - `Release 1.6 <release-1.6.rst>`_

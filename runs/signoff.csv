@@ -20,16 +20,16 @@ avg_top,bench_points_per_kcycle,1000
 avg_top,bench_readout_words_per_kcycle,1000
 avg_top,bench_shot_stream_end_ns,6092
 avg_top,bench_shot_stream_start_ns,2397
-avg_top,cell_area_um2,7595.76
+avg_top,cell_area_um2,7634.35
 avg_top,core_area_um2,87051.1
 avg_top,die_area_um2,88479.3
-avg_top,excepted_endpoints,212
-avg_top,exceptions,16
-avg_top,hold_slack_ns,0.003476
+avg_top,excepted_endpoints,196
+avg_top,exceptions,14
+avg_top,hold_slack_ns,0.001724
 avg_top,max_delays_ns,0.8889
 avg_top,period_ns,0.8889
-avg_top,power_mw,234.029
-avg_top,setup_slack_ns,0.000466
-avg_top,synth_cells,39679
-avg_top,timed_endpoints,57635
-avg_top,wire_length_um,534158
+avg_top,power_mw,234.21
+avg_top,setup_slack_ns,0.006336
+avg_top,synth_cells,39706
+avg_top,timed_endpoints,57643
+avg_top,wire_length_um,541315
