@@ -102,10 +102,12 @@ runs, and make found each by its content hash: the lane and its views from
 an empty build folder in run release-1.4 (`make -j2 lane-views
 top-synth`), with the top's synthesis, floorplan and placement; the top's
 clock stage and route in run release-1.5; its ECO and final stage in run
-release-1.6 (`make THREADS=8 top-final` each time). The sign-off runs and
-the checks used the commands that `make signoff` runs, started by hand so
-that they could run side by side, and `signoff run --release` ran on each
-level with its own output folder. `make handoff`, `make handoff-check` and
+release-1.6 (`make THREADS=8 top-final` each time). The sign-off runs
+used the command that `make signoff` runs, started by hand so that they
+could run side by side, and `signoff run --release` ran on each level with
+its own output folder. The checks ran by target in three groups side by
+side, the scan check with its time-out raised by hand to 5,400 s before the
+two-hour default was committed. `make handoff`, `make handoff-check` and
 `make handoff-check-fail` passed on the result. The records are
 runs/release-1.4.rst, runs/release-1.5.rst and runs/release-1.6.rst.
 
@@ -129,11 +131,16 @@ runs/release-1.4.rst, runs/release-1.5.rst and runs/release-1.6.rst.
   the other gaps, while its logic cells match theirs. The route has no
   marker there.
 - The rtl check's proof of the cones behind the eight merged registers
-  rests on random runs. Keeping their names through synthesis would let
-  it pair them, and needs the top synthesized again.
-- The flow and sign-off choose different reference registers for the port
-  budgets, since the flow chooses on its own extraction: the flow's final
-  stage read +5.8 ps of setup at SS, sign-off +6.3 ps.
+  rests on random runs. Keeping their names through synthesis, as the
+  check's note suggests, needs the top synthesized again. Why the check
+  paired them on earlier final netlists and not on this one was not traced.
+- Sign-off's DRC ran on a sample of 184 of the top's 920 windows (the
+  command's choice for a die of this size), so 736 windows have not been
+  checked against the deck. Other samples can be drawn with `--seed`, and
+  none has been.
+- The flow's final stage read +5.8 ps of setup at SS and sign-off +6.3 ps.
+  The two extract the parasitics and choose the port budgets' reference
+  register each on its own.
 - The top's global and detailed routes do not repeat from run to run. From
   the same tree database, the hold repair on the global routes left
   -47.2 ps of setup in run release-1.2, -35.3 ps in run top-route-eleventh
