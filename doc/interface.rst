@@ -442,8 +442,8 @@ transfer is held in 5 to 7 wait states (6 to 8 for a lane register) while it
 waits for the core domain, or up to 10 (11 for a lane register) when a
 handshake left over from before ``hresetn`` must end first. An unmapped
 address or a write to a read-only register, a lane's ``STATUS`` included, gets
-its ERROR after 5 to 7 wait states. An ERROR response takes the usual two
-cycles.
+its ERROR after the wait of a top register. An ERROR response takes the usual
+two cycles.
 
 Registers
 ---------
